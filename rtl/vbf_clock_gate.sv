@@ -1,0 +1,19 @@
+// ============================================================================
+// vbf_clock_gate.sv  Integrated clock gate wrapper
+// ============================================================================
+
+module vbf_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// ============================================================================
+// vbf_sync.sv  Two-flop level synchronizer
+// ============================================================================
+
+module vbf_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic meta;
+
+  // first stage stays out of the scan chains
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta     <= 1'b0;
+      sync_out <= 1'b0;
+    end else begin
+      meta     <= async_in;
+      sync_out <= meta;
+    end
+  end
+
+endmodule
