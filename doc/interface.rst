@@ -210,8 +210,8 @@ Subcarriers are numbered from 0 within the symbol. With the subband ends
 END_0 to END_7 of the active set, subcarrier i belongs to the lowest subband
 k for which END_(k-1) <= i < END_k, with END_(-1) = 0. A subband with END_k
 <= END_(k-1) is empty and never updates. A subcarrier with i >= END_7 is a
-tail subcarrier. It is beam formed with subband 7's weights and selection,
-and its energy is not summed.
+tail subcarrier, even where a lower subband's range holds it. It is beam
+formed with subband 7's weights and selection, and its energy is not summed.
 
 5.2 Close of a subband
 ----------------------
@@ -349,9 +349,12 @@ synchronously inside the block. ``core_rst_n`` must stay low for at least 40
 ns, which covers 4 ``cfg_clk`` cycles and 40 ``core_clk`` cycles.
 ``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles.
 
-A core reset alone has these outcomes. During it and until its release has
-passed the synchronizer, ``smp_tready``, ``wt_ready`` and ``bm_tvalid`` are
-0, and a register access that is pending is not acknowledged. Afterwards the
+A core reset alone has these outcomes. Both edges of ``core_rst_n`` pass the
+two-flop reset synchronizer, so ``smp_tready``, ``wt_ready`` and ``bm_tvalid``
+fall within 3 ``core_clk`` cycles after ``core_rst_n`` falls. A beat or word
+taken in those cycles is discarded by the reset. From then until the release
+has passed the synchronizer the three outputs stay 0, and a register access
+that is pending is not acknowledged. Afterwards the
 registers hold their reset values, the output buffer is empty, no weight set
 is valid, the half counter is 0, the history reads as 0 for every subband and
 the selection table holds its reset value. The contents of the SRAMs are kept
