@@ -436,7 +436,8 @@ def case_workload():
                 mark = 2
             case.subcarrier(random_samples(case.rng, 350), sos=index == 0, mark=mark)
 
-    # next set during traffic
+    # next set during traffic, after the measured window
+    case.barrier()
     second = random_set(case.rng, 40)
     order = sorted(second)
     case.weight_set(second, order[:-1], commit=False)
