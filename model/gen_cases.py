@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from vbf_model import (  # noqa: E402
     ANTENNAS, BEAMS, SUBBANDS, TILES, REG_CONTROL, REG_END, REG_SELECT, REG_SHIFT,
-    REG_STATUS, VbfModel, pack_sample, pack_weight, weight_address)
+    REG_STATUS, VbfModel, pack_sample, pack_weight, rank_beams, weight_address)
 
 COMMAND = "python3 model/gen_cases.py"
 OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -749,6 +749,43 @@ def case_subbands():
     phase([16, 16, 16, 16, 16, 16, 16, 10], 20, 1)
     case.barrier()
     case.poll(REG_STATUS)
+
+    # last beam of every tile at every rank, buffer full
+    last_beams = [4 * tile + 3 for tile in range(TILES)]
+    orders = [case.rng.sample(last_beams, len(last_beams)) for _ in range(SUBBANDS + 1)]
+
+    def held_row(order):
+        row = [(case.rng.randint(-12, 12), case.rng.randint(-12, 12)) for _ in range(ANTENNAS)]
+        for rank, beam in enumerate(order):
+            amplitude = 540 - 20 * rank - case.rng.randint(0, 15)
+            row[beam] = case.rng.choice([(amplitude, 0), (0, amplitude), (-amplitude, 0), (0, -amplitude)])
+        return row
+
+    def held_symbol():
+        case.symbol([held_row(orders[min(index // 4, SUBBANDS)]) for index in range(36)])
+
+    def last_beams_lead():
+        return all(beam % 4 == 3 for selection in case.model.selection for beam in selection)
+
+    case.barrier()
+    case.write_ends(even_ends(4))
+    case.write(REG_CONTROL, 1)
+    case.barrier()
+    for _ in range(8):
+        held_symbol()
+        if last_beams_lead():
+            break
+
+    # Off periods of up to 150 cycles fill the output buffer and stop the
+    # sample stream many times in each symbol.
+    case.barrier()
+    case.mode(ready_on=6, ready_off=150, sample_gaps=True)
+    for _ in range(2):
+        if not last_beams_lead():
+            raise RuntimeError(f"the selections hold other beams: {case.model.selection}")
+        held_symbol()
+    case.barrier()
+    case.mode()
     return case
 
 
@@ -894,16 +931,57 @@ def case_arith():
 # Run 8: core reset alone
 # ----------------------------------------------------------------------------
 
+def leaked(old, new):
+    return [e - (e >> 3) + s for e, s in zip(old, new)]
+
+
 def case_core_reset():
     case = Case("core_reset", 808)
     length = 24
-    ends = [4, 8, 12, 16, 20, 20, 20, 20]
-    configure(case, ends, [case.rng.randint(3, 6) for _ in range(BEAMS)])
+    ends = even_ends(4)
+    shifts = [case.rng.randint(3, 6) for _ in range(BEAMS)]
+    configure(case, ends, shifts)
     load_first_set(case, random_set(case.rng, 30))
-    case.symbol(rows(case, length, 300))
+    case.symbol(rows(case, 36, 300))
+    case.barrier(drain=True)
+
+    # reset across a read
+    kept = [list(values) for values in case.model.history]
+    case.write(REG_END + 2, 0x01230456)
+    case.core_sweep(REG_END + 2, 0x01230456, 34)
+    case.read_all()
+    case.barrier()
+
+    # first updates after the reset
+    # Subband 7 is updated alone first, so that the first update of every other
+    # subband follows an update of another one. The history SRAM still holds
+    # the values from before the reset.
+    configure(case, [0] * 7 + [4], shifts)
+    load_first_set(case, random_set(case.rng, 30))
+    case.symbol(rows(case, 6, 300))
+    case.barrier()
+    tail_first = list(case.model.history[7])
+    case.write_ends(ends)
+    case.write(REG_CONTROL, 1)
+    case.barrier()
+    case.symbol(rows(case, 36, 300))
+    case.barrier()
+    for address in range(REG_SELECT, REG_SELECT + 2 * SUBBANDS):
+        case.poll(address)
+
+    # rankings if the old history leaked in
+    stale = [leaked(kept[subband], case.model.history[subband]) for subband in range(7)]
+    tail_second = [h - (e - (e >> 3)) for h, e in zip(case.model.history[7], tail_first)]
+    stale.append(leaked(leaked(kept[7], tail_first), tail_second))
+    for subband in range(SUBBANDS):
+        if rank_beams(stale[subband]) == case.model.selection[subband]:
+            raise RuntimeError(f"subband {subband} ranks alike with and without the old history")
     case.barrier()
 
     # reset during traffic and load
+    # The symbols are too short to reach subbands 6 and 7, whose history stays
+    # as it is now.
+    kept = [list(values) for values in case.model.history]
     case.reset_assert(RESET_CORE, 200, 1600)
     loading = random_set(case.rng, 30)
     case.weight_set(loading, commit=False)
@@ -921,10 +999,18 @@ def case_core_reset():
     case.weight_set(random_set(case.rng, 4))
     case.barrier()
     case.poll(REG_STATUS)
+    configure(case, ends, shifts)
     case.barrier()
     for _ in range(5):
         case.subcarrier(random_samples(case.rng, 300))
-    case.symbol(rows(case, length, 300))
+    case.symbol(rows(case, 36, 300))
+    case.barrier()
+    for subband in (6, 7):
+        case.poll(REG_SELECT + 2 * subband)
+        case.poll(REG_SELECT + 2 * subband + 1)
+        if rank_beams(leaked(kept[subband], case.model.history[subband])) == case.model.selection[subband]:
+            raise RuntimeError(f"subband {subband} ranks alike with and without the old history")
+    case.barrier()
     case.symbol(rows(case, length, 300))
     case.barrier(drain=True)
 
@@ -936,11 +1022,6 @@ def case_core_reset():
     case.read(REG_SHIFT + 1)
     case.read(REG_STATUS)
     case.barrier()
-
-    # reset across a read
-    case.write(REG_END + 2, 0x01230456)
-    case.core_sweep(REG_END + 2, 0x01230456, 34)
-    case.read_all()
     return case
 
 
