@@ -6,9 +6,9 @@ module vbf_csa_tree #(
   parameter int ROWS  = 3,
   parameter int WIDTH = 8
 ) (
-  input  logic [WIDTH-1:0] rows [ROWS],
-  output logic [WIDTH-1:0] sum,
-  output logic [WIDTH-1:0] carry
+  input  logic [ROWS-1:0][WIDTH-1:0] rows,
+  output logic [WIDTH-1:0]           sum,
+  output logic [WIDTH-1:0]           carry
 );
 
   function automatic int rows_after(input int count);
@@ -35,35 +35,38 @@ module vbf_csa_tree #(
 
   localparam int LEVELS = level_count();
 
-  logic [WIDTH-1:0] level_rows [LEVELS+1][ROWS];
-
-  for (genvar row = 0; row < ROWS; row++) begin : gen_input
-    assign level_rows[0][row] = rows[row];
-  end
-
-  // Each level compresses the rows in threes, and the rows left over pass on
+  // Each level compresses its rows in threes, and the rows left over pass on
   for (genvar level = 0; level < LEVELS; level++) begin : gen_level
     localparam int COUNT  = rows_at(level);
     localparam int GROUPS = COUNT / 3;
+
+    logic [COUNT-1:0][WIDTH-1:0]        level_in;
+    logic [COUNT-GROUPS-1:0][WIDTH-1:0] level_out;
+
+    if (level == 0) begin : gen_first
+      assign level_in = rows;
+    end else begin : gen_next
+      assign level_in = gen_level[level-1].level_out;
+    end
 
     for (genvar group = 0; group < GROUPS; group++) begin : gen_group
       vbf_csa_3to2 #(
         .WIDTH (WIDTH)
       ) u_csa (
-        .in_a  (level_rows[level][3*group]),
-        .in_b  (level_rows[level][3*group+1]),
-        .in_c  (level_rows[level][3*group+2]),
-        .sum   (level_rows[level+1][2*group]),
-        .carry (level_rows[level+1][2*group+1])
+        .in_a  (level_in[3*group]),
+        .in_b  (level_in[3*group+1]),
+        .in_c  (level_in[3*group+2]),
+        .sum   (level_out[2*group]),
+        .carry (level_out[2*group+1])
       );
     end
 
     for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : gen_pass
-      assign level_rows[level+1][row-GROUPS] = level_rows[level][row];
+      assign level_out[row-GROUPS] = level_in[row];
     end
   end
 
-  assign sum   = level_rows[LEVELS][0];
-  assign carry = level_rows[LEVELS][1];
+  assign sum   = gen_level[LEVELS-1].level_out[0];
+  assign carry = gen_level[LEVELS-1].level_out[1];
 
 endmodule

@@ -422,8 +422,8 @@ module vbf_feeder
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= (pending & ~({7'd0, update_done} << update_subband))
-               | ({7'd0, launch & desc_kept} << desc_close_subband);
+      pending <= (pending & ~({8{update_done}} & (8'd1 << update_subband)))
+               | ({8{launch & desc_kept}} & (8'd1 << desc_close_subband));
     end
   end
 

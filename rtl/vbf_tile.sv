@@ -180,10 +180,10 @@ module vbf_tile (
   // MUL stage
   // ==========================================================================
 
-  logic [20:0] lane_real_sum [8];
-  logic [20:0] lane_real_carry [8];
-  logic [20:0] lane_imag_sum [8];
-  logic [20:0] lane_imag_carry [8];
+  logic [7:0][20:0] lane_real_sum;
+  logic [7:0][20:0] lane_real_carry;
+  logic [7:0][20:0] lane_imag_sum;
+  logic [7:0][20:0] lane_imag_carry;
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
     vbf_tile_lane u_lane (
@@ -198,21 +198,23 @@ module vbf_tile (
   end
 
   // MUL registers
-  logic        mul_clock;
-  logic [20:0] mul_real_sum [8];
-  logic [20:0] mul_real_carry [8];
-  logic [20:0] mul_imag_sum [8];
-  logic [20:0] mul_imag_carry [8];
-  logic [25:0] mul_start;
-  logic [1:0]  mul_beam;
-  logic [3:0]  mul_shift;
-  logic        mul_in_band;
-  logic        mul_close;
-  logic        mul_discard;
-  logic        mul_done;
-  logic [3:0]  mul_write;
-  logic [3:0]  mul_real_select [4];
-  logic [3:0]  mul_imag_select [4];
+  logic             mul_clock;
+  logic [7:0][20:0] mul_real_sum;
+  logic [7:0][20:0] mul_real_carry;
+  logic [7:0][20:0] mul_imag_sum;
+  logic [7:0][20:0] mul_imag_carry;
+  logic [25:0]      mul_start;
+  logic [1:0]       mul_beam;
+  logic [3:0]       mul_shift;
+  logic             mul_in_band;
+  logic             mul_close;
+  logic             mul_discard;
+  logic             mul_done;
+  logic [3:0]       mul_write;
+  logic [1:0][1:0]  mul_real_beam;
+  logic [1:0][1:0]  mul_imag_beam;
+  logic [1:0]       mul_real_continue;
+  logic [1:0]       mul_imag_continue;
 
   vbf_clock_gate u_mul_gate (
     .clk       (core_clk),
@@ -246,22 +248,18 @@ module vbf_tile (
     end
   end
 
-  // Old-value selects, one copy for each row half of each part
-  for (genvar beam = 0; beam < 4; beam++) begin : gen_select
-    logic continue_beam;
+  // Beam field copies for the old-value selects, one for each row of each part
+  for (genvar copy = 0; copy < 2; copy++) begin : gen_select
+    (* keep *)
+    always_ff @(posedge mul_clock) begin
+      mul_real_beam[copy]     <= slot_beam;
+      mul_real_continue[copy] <= slot_group != 2'd0;
+    end
 
-    assign continue_beam = (slot_beam == 2'(beam)) & (slot_group != 2'd0);
-
-    for (genvar copy = 0; copy < 4; copy++) begin : gen_copy
-      (* keep *)
-      always_ff @(posedge mul_clock) begin
-        mul_real_select[beam][copy] <= continue_beam;
-      end
-
-      (* keep *)
-      always_ff @(posedge mul_clock) begin
-        mul_imag_select[beam][copy] <= continue_beam;
-      end
+    (* keep *)
+    always_ff @(posedge mul_clock) begin
+      mul_imag_beam[copy]     <= slot_beam;
+      mul_imag_continue[copy] <= slot_group != 2'd0;
     end
   end
 
@@ -269,35 +267,37 @@ module vbf_tile (
   // ACC stage
   // ==========================================================================
 
-  logic [25:0] tree_real_sum;
-  logic [25:0] tree_real_carry;
-  logic [25:0] tree_imag_sum;
-  logic [25:0] tree_imag_carry;
-  logic [25:0] acc_real_sum [4];
-  logic [25:0] acc_real_carry [4];
-  logic [25:0] acc_imag_sum [4];
-  logic [25:0] acc_imag_carry [4];
+  logic [25:0]      tree_real_sum;
+  logic [25:0]      tree_real_carry;
+  logic [25:0]      tree_imag_sum;
+  logic [25:0]      tree_imag_carry;
+  logic [3:0][25:0] acc_real_sum;
+  logic [3:0][25:0] acc_real_carry;
+  logic [3:0][25:0] acc_imag_sum;
+  logic [3:0][25:0] acc_imag_carry;
 
   vbf_tile_lane_tree u_real_tree (
-    .lane_sum    (mul_real_sum),
-    .lane_carry  (mul_real_carry),
-    .beam_sum    (acc_real_sum),
-    .beam_carry  (acc_real_carry),
-    .beam_select (mul_real_select),
-    .start       (mul_start),
-    .sum         (tree_real_sum),
-    .carry       (tree_real_carry)
+    .lane_sum        (mul_real_sum),
+    .lane_carry      (mul_real_carry),
+    .beam_sum        (acc_real_sum),
+    .beam_carry      (acc_real_carry),
+    .select_beam     (mul_real_beam),
+    .select_continue (mul_real_continue),
+    .start           (mul_start),
+    .sum             (tree_real_sum),
+    .carry           (tree_real_carry)
   );
 
   vbf_tile_lane_tree u_imag_tree (
-    .lane_sum    (mul_imag_sum),
-    .lane_carry  (mul_imag_carry),
-    .beam_sum    (acc_imag_sum),
-    .beam_carry  (acc_imag_carry),
-    .beam_select (mul_imag_select),
-    .start       (mul_start),
-    .sum         (tree_imag_sum),
-    .carry       (tree_imag_carry)
+    .lane_sum        (mul_imag_sum),
+    .lane_carry      (mul_imag_carry),
+    .beam_sum        (acc_imag_sum),
+    .beam_carry      (acc_imag_carry),
+    .select_beam     (mul_imag_beam),
+    .select_continue (mul_imag_continue),
+    .start           (mul_start),
+    .sum             (tree_imag_sum),
+    .carry           (tree_imag_carry)
   );
 
   // Beam accumulators, written by groups 0 to 2
@@ -329,18 +329,18 @@ module vbf_tile (
   end
 
   // Completed beam, written by group 3 in place of the accumulator
-  logic        done_clock;
-  logic        done_valid;
-  logic [25:0] done_real_sum;
-  logic [25:0] done_real_carry;
-  logic [25:0] done_imag_sum;
-  logic [25:0] done_imag_carry;
-  logic [1:0]  done_beam;
-  logic        done_in_band;
-  logic        done_close;
-  logic        done_discard;
-  logic [3:0]  done_real_shift [7];
-  logic [3:0]  done_imag_shift [7];
+  logic            done_clock;
+  logic            done_valid;
+  logic [25:0]     done_real_sum;
+  logic [25:0]     done_real_carry;
+  logic [25:0]     done_imag_sum;
+  logic [25:0]     done_imag_carry;
+  logic [1:0]      done_beam;
+  logic            done_in_band;
+  logic            done_close;
+  logic            done_discard;
+  logic [6:0][3:0] done_real_shift;
+  logic [6:0][3:0] done_imag_shift;
 
   vbf_clock_gate u_done_gate (
     .clk       (core_clk),
@@ -522,12 +522,12 @@ module vbf_tile (
   // NRG stage
   // ==========================================================================
 
-  logic [42:0] nrg_sum [4];
-  logic [31:0] nrg_held [4];
-  logic [42:0] old_sum;
-  logic [42:0] added_sum;
-  logic [42:0] added_carry;
-  logic [42:0] next_sum;
+  logic [3:0][42:0] nrg_sum;
+  logic [3:0][31:0] nrg_held;
+  logic [42:0]      old_sum;
+  logic [42:0]      added_sum;
+  logic [42:0]      added_carry;
+  logic [42:0]      next_sum;
 
   // Old sum of the beam, zero on a close
   for (genvar index = 0; index < 43; index++) begin : gen_old_sum

@@ -20,11 +20,11 @@ module vbf_tile_lane_part (
   // 2^20 less the row offsets of two products (2 x 85 x 2^12)
   localparam logic [20:0] OFFSET = 21'd352256;
 
-  logic [12:0] first_row [4];
-  logic [12:0] second_row [4];
-  logic [3:0]  first_negate;
-  logic [3:0]  second_negate;
-  logic [20:0] rows [9];
+  logic [3:0][12:0] first_row;
+  logic [3:0][12:0] second_row;
+  logic [3:0]       first_negate;
+  logic [3:0]       second_negate;
+  logic [8:0][20:0] rows;
 
   // Partial products
   for (genvar digit = 0; digit < 4; digit++) begin : gen_digit

@@ -3,14 +3,14 @@
 // ============================================================================
 
 module vbf_tile_round (
-  input  logic [25:0] sum_row,
-  input  logic [25:0] carry_row,
-  input  logic [3:0]  shift [7],
-  output logic [15:0] part
+  input  logic [25:0]     sum_row,
+  input  logic [25:0]     carry_row,
+  input  logic [6:0][3:0] shift,
+  output logic [15:0]     part
 );
 
   logic [25:0]  total;
-  logic [25:0]  stage [5];
+  logic [25:0]  shifted;
   logic [24:15] equal;
   logic [15:0]  uniform;
   logic         fits;
@@ -26,19 +26,27 @@ module vbf_tile_round (
   // Arithmetic shift right
   // Shift copies 0 to 5 each serve five bits and copy 6 the saturation
   // test, so every copy stays well under 16 loads.
-  assign stage[0] = total;
-
   for (genvar level = 0; level < 4; level++) begin : gen_level
     localparam int STEP   = 8 >> level;
     localparam int SELECT = 3 - level;
 
+    logic [25:0] level_in;
+    logic [25:0] level_out;
+
+    if (level == 0) begin : gen_first
+      assign level_in = total;
+    end else begin : gen_next
+      assign level_in = gen_level[level-1].level_out;
+    end
+
     for (genvar index = 0; index < 26; index++) begin : gen_bit
       localparam int SOURCE = (index + STEP > 25) ? 25 : index + STEP;
 
-      assign stage[level+1][index] = shift[index/5][SELECT] ? stage[level][SOURCE]
-                                                            : stage[level][index];
+      assign level_out[index] = shift[index/5][SELECT] ? level_in[SOURCE] : level_in[index];
     end
   end
+
+  assign shifted = gen_level[3].level_out;
 
   // Saturation
   // The shifted value fits in 16 bits when total[25:15+shift] all equal the
@@ -56,6 +64,6 @@ module vbf_tile_round (
   end
 
   assign fits = uniform[shift[6]];
-  assign part = fits ? stage[4][15:0] : {total[25], {15{!total[25]}}};
+  assign part = fits ? shifted[15:0] : {total[25], {15{!total[25]}}};
 
 endmodule

@@ -11,9 +11,9 @@ module vbf_tile_square (
   output logic [31:0] carry
 );
 
-  logic [15:0] part [2];
-  logic [4:0]  sign_copy [2];
-  logic [31:0] rows [18];
+  logic [1:0][15:0]  part;
+  logic [1:0][4:0]   sign_copy;
+  logic [17:0][31:0] rows;
 
   assign part[0]      = part_i;
   assign part[1]      = part_q;
