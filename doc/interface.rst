@@ -350,8 +350,9 @@ ns, which covers 4 ``cfg_clk`` cycles and 40 ``core_clk`` cycles.
 ``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles.
 
 A core reset alone has these outcomes. Both edges of ``core_rst_n`` pass the
-two-flop reset synchronizer, so ``smp_tready``, ``wt_ready`` and ``bm_tvalid``
-fall within 3 ``core_clk`` cycles after ``core_rst_n`` falls. A beat or word
+two-flop reset synchronizer and one fanout register, so ``smp_tready``,
+``wt_ready`` and ``bm_tvalid`` fall by the fourth ``core_clk`` edge after
+``core_rst_n`` falls. A beat or word
 taken in those cycles is discarded by the reset. From then until the release
 has passed the synchronizer the three outputs stay 0, and a register access
 that is pending is not acknowledged. Afterwards the

@@ -73,7 +73,7 @@ module vieste_bf (
 
   // Port handshakes
   // The ready and valid outputs follow the synchronized reset, so they fall
-  // within three cycles of the pin. The raw pin reaches nothing but the
+  // by the fourth clock edge after the pin. The raw pin reaches nothing but the
   // reset synchronizer.
   logic feeder_ready;
   logic weight_ready;

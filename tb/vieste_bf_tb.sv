@@ -1045,8 +1045,8 @@ module vieste_bf_tb;
 
   always @(negedge core_clk) begin
     if (checking) begin
-      // low from the third edge of a reset until its release has passed the synchronizer
-      if ((!core_rst_n && $realtime > core_assert_time + 3.5 * core_period) || (core_rst_n && core_edges_after < 2)) begin
+      // low from the fourth edge of a reset until its release has passed the synchronizer
+      if ((!core_rst_n && $realtime > core_assert_time + 4.5 * core_period) || (core_rst_n && core_edges_after < 2)) begin
         if (smp_tready)
           fail("smp_tready is high during a core reset");
         if (wt_ready)

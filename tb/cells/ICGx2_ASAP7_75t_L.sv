@@ -1,0 +1,21 @@
+// ============================================================================
+// ICGx2_ASAP7_75t_L.sv  Behavioral clock gate for own simulations
+// ============================================================================
+
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
