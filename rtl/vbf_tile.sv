@@ -328,13 +328,40 @@ module vbf_tile (
     assign acc_imag_carry[beam] = imag_carry;
   end
 
+  // Rounding adder head
+  // The half adders and first prefix level of the rounding adder run here,
+  // ahead of the done registers, to move one adder level out of RND. The
+  // done registers hold generate and propagate rows in place of sum and carry.
+  logic [25:0] real_generate;
+  logic [25:0] real_propagate;
+  logic [25:0] imag_generate;
+  logic [25:0] imag_propagate;
+
+  vbf_tile_prefix_head #(
+    .WIDTH (26)
+  ) u_real_head (
+    .in_a           (tree_real_sum),
+    .in_b           (tree_real_carry),
+    .generate_bits  (real_generate),
+    .propagate_bits (real_propagate)
+  );
+
+  vbf_tile_prefix_head #(
+    .WIDTH (26)
+  ) u_imag_head (
+    .in_a           (tree_imag_sum),
+    .in_b           (tree_imag_carry),
+    .generate_bits  (imag_generate),
+    .propagate_bits (imag_propagate)
+  );
+
   // Completed beam, written by group 3 in place of the accumulator
   logic            done_clock;
   logic            done_valid;
-  logic [25:0]     done_real_sum;
-  logic [25:0]     done_real_carry;
-  logic [25:0]     done_imag_sum;
-  logic [25:0]     done_imag_carry;
+  logic [25:0]     done_real_generate;
+  logic [25:0]     done_real_propagate;
+  logic [25:0]     done_imag_generate;
+  logic [25:0]     done_imag_propagate;
   logic [1:0]      done_beam;
   logic            done_in_band;
   logic            done_close;
@@ -350,14 +377,14 @@ module vbf_tile (
   );
 
   always_ff @(posedge done_clock) begin
-    done_real_sum   <= tree_real_sum;
-    done_real_carry <= tree_real_carry;
-    done_imag_sum   <= tree_imag_sum;
-    done_imag_carry <= tree_imag_carry;
-    done_beam       <= mul_beam;
-    done_in_band    <= mul_in_band;
-    done_close      <= mul_close;
-    done_discard    <= mul_discard;
+    done_real_generate  <= real_generate;
+    done_real_propagate <= real_propagate;
+    done_imag_generate  <= imag_generate;
+    done_imag_propagate <= imag_propagate;
+    done_beam           <= mul_beam;
+    done_in_band        <= mul_in_band;
+    done_close          <= mul_close;
+    done_discard        <= mul_discard;
   end
 
   for (genvar copy = 0; copy < 7; copy++) begin : gen_done_shift
@@ -390,17 +417,17 @@ module vbf_tile (
   logic        beam_discard;
 
   vbf_tile_round u_round_i (
-    .sum_row   (done_real_sum),
-    .carry_row (done_real_carry),
-    .shift     (done_real_shift),
-    .part      (round_i)
+    .generate_row  (done_real_generate),
+    .propagate_row (done_real_propagate),
+    .shift         (done_real_shift),
+    .part          (round_i)
   );
 
   vbf_tile_round u_round_q (
-    .sum_row   (done_imag_sum),
-    .carry_row (done_imag_carry),
-    .shift     (done_imag_shift),
-    .part      (round_q)
+    .generate_row  (done_imag_generate),
+    .propagate_row (done_imag_propagate),
+    .shift         (done_imag_shift),
+    .part          (round_q)
   );
 
   vbf_clock_gate u_beam_gate (

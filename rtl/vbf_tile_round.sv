@@ -3,8 +3,8 @@
 // ============================================================================
 
 module vbf_tile_round (
-  input  logic [25:0]     sum_row,
-  input  logic [25:0]     carry_row,
+  input  logic [25:0]     generate_row,
+  input  logic [25:0]     propagate_row,
   input  logic [6:0][3:0] shift,
   output logic [15:0]     part
 );
@@ -15,12 +15,14 @@ module vbf_tile_round (
   logic [15:0]  uniform;
   logic         fits;
 
-  vbf_tile_adder #(
-    .WIDTH (26)
+  // The pair generates of the first prefix level come from the registers
+  vbf_tile_prefix_adder #(
+    .WIDTH       (26),
+    .FIRST_LEVEL (1)
   ) u_adder (
-    .in_a (sum_row),
-    .in_b (carry_row),
-    .sum  (total)
+    .generate_bits  (generate_row),
+    .propagate_bits (propagate_row),
+    .sum            (total)
   );
 
   // Arithmetic shift right
