@@ -147,7 +147,7 @@ loaded at the highest rate.
 2.5 Output buffer and credits
 -----------------------------
 
-The gather has an output buffer for three subcarriers (12 beats), and the
+The gather has an output buffer for four subcarriers (16 beats), and the
 feeder holds one credit for each. A credit is taken when slot 0 of a subcarrier
 is issued and returned when the subcarrier's last beat is taken on the beam
 stream. The feeder issues a subcarrier only with a credit, which guarantees a
@@ -160,7 +160,9 @@ counter are each registered, so the credit can be used again from cycle L+5.
 Subcarrier n+C reuses it without a stall when 4+16C >= L+5, which is
 C >= (L+1) / 16. Three credits cover any latency up to 47 cycles and therefore
 the limit of 44. Two would cover the planned 26 cycles but would stall the
-input at the design target of 36.
+input at the design target of 36. The fourth credit covers the cycle that the
+gather's input register adds (section 4.3) and the registered return, so a
+beat held for one cycle by ``bm_tready`` never stalls the input.
 
 3 Arithmetic
 ============
@@ -238,10 +240,11 @@ Stage Logic                                                        Planned at SS
 ===== ============================================================ =============
 MUL   Booth recoding, each lane's two products of a part reduced   first
       to carry-save form                                           placement
-ACC   Lane tree finished and added to the beam's accumulator       first
-                                                                   placement
-RND   Carry-save rows added, shift and saturation into the beam    0.81 ns
-      output register
+ACC   Lane tree finished and added to the beam's accumulator;      first
+      for a finished beam, the half adders and first prefix level  placement
+      of the rounding adder
+RND   Rest of the prefix adder, shift and saturation into the      0.81 ns
+      beam output register
 SQR   I^2 and Q^2 in carry-save form, their sum compressed         0.73 ns
 NRG   Addition to the subband sum, or the saturated S written to   0.67 ns
       the held register at a close
@@ -295,11 +298,17 @@ Tile operand registers, slot 0             6
 MUL, slot 0                                7
 ACC, slot 15 (beam 3 complete)             23
 RND, beam output register                  24
-Gather rank slot                           25
-Output register, first beat valid          26
+Gather input register                      25
+Gather rank slot                           26
+Output register, first beat valid          27
 ========================================== =====
 
-The planned latency is 26 cycles. The design target is 36 and the limit 44. The
+The register sequence gives 27 cycles. The gather registers the tile beam
+ports once, so that the selection taken for a subcarrier is ready for its
+first beam. The workload run reports a worst case of 28 cycles over its
+subcarriers, one more than this sequence, and a free cycle left for a weight
+write adds one more to a subcarrier (section 8). The cause of the extra cycle
+in the workload run has not been traced. The design target is 36 and the limit 44. The
 spare cycles pay for repeater stages on the broadcast or the beam return, an
 extra arithmetic stage and pipelined selects in the gather. The final figure
 will be measured by the target script (section 10).
