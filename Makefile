@@ -1,0 +1,201 @@
+# ============================================================================
+# Makefile  Build, flow and check rules of Vieste-BF
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_CORES ?= 6
+export TMPDIR ?= /tmp
+
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
+endif
+
+.PHONY: all ci FORCE
+all: tile-place
+
+# Writes the checksums of a stage's inputs, and touches the file only when
+# they change, so that a stage reruns on new content and never on new dates.
+define content_sum
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@echo '$(STAGE_SETTINGS)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ============================================================================
+# Tile vbf_tile
+# ============================================================================
+
+TILE_WORK    := build/vbf_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/vbf_tile/base
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/vbf_tile/base
+TILE_STAMPS  := $(TILE_WORK)/stamps
+TILE_VIEWS   := $(TILE_WORK)/views
+TILE_FLOW    := flow/vbf_tile
+TILE_RTL     := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vbf_tile.json"))["files"]))'))
+TILE_SDC     := $(TILE_FLOW)/vbf_tile.sdc constraints/vbf_tile_func.sdc
+
+# The platform overwrites DONT_USE_CELLS unless it comes from the command
+# line. DFFHQx4 is barred because it has no scan twin.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis maps to LVT alone. Given SLVT too, it put half the cells in SLVT,
+# against a limit of 28%, so SLVT comes only from timing repair.
+TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
+  WORK_HOME=$(abspath $(TILE_WORK)) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+DONT_USE = $(TILE_DONT_USE)
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final
+tile-synth:     $(TILE_STAMPS)/synth.done
+tile-floorplan: $(TILE_STAMPS)/floorplan.done
+tile-gpl:       $(TILE_STAMPS)/gpl.done
+tile-place:     $(TILE_STAMPS)/place.done
+tile-cts:       $(TILE_STAMPS)/cts.done
+tile-route:     $(TILE_STAMPS)/route.done
+tile-final:     $(TILE_STAMPS)/final.done
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# Synthesis reads only the clock period of the constraints
+$(TILE_STAMPS)/synth.sum: STAGE_SETTINGS = $(TILE_SYNTH_DONT_USE) $(shell grep -h create_clock constraints/vbf_tile_func.sdc)
+$(TILE_STAMPS)/synth.sum: $(TILE_RTL) designs/vbf_tile.json $(TILE_FLOW)/config.mk FORCE
+	$(content_sum)
+
+$(TILE_STAMPS)/floorplan.sum: $(TILE_SDC) $(TILE_FLOW)/floorplan.mk $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl FORCE
+	$(content_sum)
+
+$(TILE_STAMPS)/place.sum: $(TILE_FLOW)/place.mk $(TILE_FLOW)/supply.tcl FORCE
+	$(content_sum)
+
+$(TILE_STAMPS)/cts.sum: $(TILE_FLOW)/clock.mk $(TILE_FLOW)/clock.tcl FORCE
+	$(content_sum)
+
+$(TILE_STAMPS)/route.sum: $(TILE_FLOW)/route.mk FORCE
+	$(content_sum)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage saves its database, so a change reruns from that stage on
+$(TILE_STAMPS)/synth.done: DONT_USE = $(TILE_SYNTH_DONT_USE)
+$(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.sum
+	rm -f $(TILE_RESULTS)/clock_period.txt
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# The netlist is read into a database here, with the current constraints
+$(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/synth.done $(TILE_STAMPS)/floorplan.sum
+	cp $(TILE_FLOW)/vbf_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(TILE_STAMPS)/gpl.done: $(TILE_STAMPS)/floorplan.done $(TILE_STAMPS)/place.sum
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TILE_STAMPS)/place.done: $(TILE_STAMPS)/gpl.done
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/place.done $(TILE_STAMPS)/cts.sum
+	$(TILE_ORFS) do-cts
+	touch $@
+
+$(TILE_STAMPS)/route.done: $(TILE_STAMPS)/cts.done $(TILE_STAMPS)/route.sum
+	$(TILE_ORFS) do-route
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/route.done
+	$(TILE_ORFS) do-finish
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Reports, checks and views
+# ----------------------------------------------------------------------------
+
+# The placed database by default, and TILE_STAGE=6_final once routed
+TILE_STAGE ?= 3_place
+
+.PHONY: tile-report tile-check tile-early tile-views tile-image
+tile-report: $(TILE_STAMPS)/place.done
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/report.tcl) \
+	  RUN_LOG_NAME_STEM=report_$(TILE_STAGE) TILE_STAGE=$(TILE_STAGE)
+
+tile-check: $(TILE_STAMPS)/gpl.done
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	  RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(abspath $(TILE_RESULTS)/3_3_place_gp.odb) \
+	  CHECK_SYNTH_AREA=$(abspath $(TILE_REPORTS)/synth_stat.txt)
+
+tile-early: $(TILE_STAMPS)/gpl.done
+	signoff run -j $(NUM_CORES) signoff/vbf_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb
+
+# One session a corner, so that each view has its own clock-to-output
+tile-views: $(TILE_VIEWS)/vbf_tile.lef $(TILE_VIEWS)/vbf_tile_ss.lib \
+            $(TILE_VIEWS)/vbf_tile_tt.lib $(TILE_VIEWS)/vbf_tile_ff.lib
+
+$(TILE_VIEWS)/vbf_tile_%.lib: $(TILE_STAMPS)/place.done $(TILE_FLOW)/views.tcl constraints/vbf_tile_func.sdc
+	@mkdir -p $(@D)
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/views.tcl) \
+	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* TILE_STAGE=$(TILE_STAGE) \
+	  VIEW_FOLDER=$(abspath $(TILE_VIEWS))
+
+# The slow corner's session writes the abstract
+$(TILE_VIEWS)/vbf_tile.lef: $(TILE_VIEWS)/vbf_tile_ss.lib
+	test -f $@
+
+tile-image: runs/vbf_tile_place.png
+
+runs/vbf_tile_place.png: $(TILE_STAMPS)/place.done $(TILE_FLOW)/image.tcl
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/image.tcl) \
+	  RUN_LOG_NAME_STEM=image TILE_STAGE=$(TILE_STAGE) IMAGE=$(abspath $@)
+
+# ============================================================================
+# Top level vieste_bf
+# ============================================================================
+
+include flow/vieste_bf/vieste_bf.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The tile is tested where it stands in the top's bench, so its mutants are
+# drawn from its own RTL and judged by the same runs
+.PHONY: ci-function ci-early
+ci-function:
+	signoff run -j $(NUM_CORES) signoff/vbf_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_vbf_tile
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml --only lock,design,bench,mutants --out build/signoff/ci_vieste_bf
+
+ci-early: tile-early
+	@test -n "$(TOP_EARLY_INPUT)" || { echo "TOP_EARLY_INPUT is not set by flow/vieste_bf/vieste_bf.mk" >&2; exit 1; }
+	$(MAKE) --no-print-directory $(TOP_EARLY_INPUT)
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml --early $(TOP_EARLY_INPUT)
+
+ci: ci-function tile-gpl tile-check ci-early xcheck
+	TOP_VARIANT=estimate python3 scripts/targets.py synth
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# Latency, stage balance, fanout, utilization and SLVT share, on what is built
+.PHONY: targets xcheck
+targets:
+	python3 scripts/targets.py latency synth place
+
+xcheck:
+	scripts/xcheck.sh

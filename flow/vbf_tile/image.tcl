@@ -1,0 +1,23 @@
+# ============================================================================
+# image.tcl  Picture of the placed tile
+# ============================================================================
+
+read_db $::env(RESULTS_DIR)/$::env(TILE_STAGE).odb
+
+# Placement density under the M3 and M5 straps and the M4 pins. Cell shapes
+# would hide the grid at this scale and make the picture large.
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  foreach layer {M3 M4 M5} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX 2
+  gui::set_heatmap Placement GridY 2
+  gui::set_heatmap Placement ShowLegend 1
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -width 300 $::env(IMAGE)
+} false

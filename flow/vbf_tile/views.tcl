@@ -1,0 +1,46 @@
+# ============================================================================
+# views.tcl  Tile abstract and Liberty model at one corner
+# ============================================================================
+
+set corner $::env(VIEW_CORNER)
+set stage  $::env(TILE_STAGE)
+set folder $::env(VIEW_FOLDER)
+
+# One corner a session. With several loaded, every view would get the slow
+# corner's clock-to-output and hide hold misses at the top.
+set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
+foreach file $::env($libraries) {
+  read_liberty $file
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Functional constraints without set_driving_cell, because the model would
+# otherwise count the clock port's driver into every arc.
+set source [open constraints/vbf_tile_func.sdc]
+set text [read $source]
+close $source
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set copy $::env(OBJECTS_DIR)/vbf_tile_views.sdc
+set sink [open $copy w]
+puts $sink $text
+close $sink
+read_sdc $copy
+
+# Parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Clocks are ideal before the tree is built
+if {[string match {[4-6]_*} $stage]} {
+  set_propagated_clock [all_clocks]
+}
+
+write_timing_model -library_name vbf_tile_$corner -cell_name vbf_tile $folder/vbf_tile_$corner.lib
+
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $folder/vbf_tile.lef
+}
