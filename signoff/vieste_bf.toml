@@ -24,6 +24,26 @@ name = "shift"
 sdc  = ["constraints/vieste_bf_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports in scan shift
+# ----------------------------------------------------------------------------
+
+# Scan shift runs both clocks at 100 MHz, and every port, scan ports
+# included, gets the same 4 ns of the 10 ns period from the tester
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan ports are quiet in functional operation, and are held to the budget
+# of the west-edge ports next to them
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
