@@ -136,12 +136,12 @@ module vbf_history (
 
   // E of the even beam goes straight to e_cur and the odd one waits a cycle
   // in e_hold, so the adder sees no select. A subband reads as zero until its
-  // first update after a core reset. Each select is registered in two copies
-  // of 16 bits.
-  logic [1:0] take_read;
-  logic [1:0] take_hold;
+  // first update after a core reset. Each select is registered once for every
+  // byte of E.
+  logic [3:0] take_read;
+  logic [3:0] take_hold;
 
-  for (genvar c = 0; c < 2; c++) begin : g_take
+  for (genvar c = 0; c < 4; c++) begin : g_take
     vbf_copy_reg #(.Width(2)) u_take (
       .clk   (clk),
       .d     ({read_enable && !fresh, read_done && !fresh}),
@@ -162,13 +162,23 @@ module vbf_history (
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      e_cur_next[b] = (read_data[b] && take_read[b / 16]) || (e_hold[b] && take_hold[b / 16]);
+      e_cur_next[b] = (read_data[b] && take_read[b / 8]) || (e_hold[b] && take_hold[b / 8]);
     end
   end
 
   always_ff @(posedge clk) begin
     e_cur <= e_cur_next;
   end
+
+  // The shifted operand gets its own register, because every bit of E enters
+  // two columns of the carry-save row and would reach over 16 inputs.
+  logic [28:0] e_high;
+
+  vbf_copy_reg #(.Width(29)) u_high (
+    .clk   (clk),
+    .d     (e_cur_next[31:3]),
+    .q     (e_high)
+  );
 
   // ---------------------------------------------------------------------------
   // Update
@@ -184,7 +194,7 @@ module vbf_history (
 
   // E - (E >> 3) + (S >> 3) is one carry-save row and one adder. The +1 of
   // the subtraction goes into the free low bit of the carry row.
-  assign e_shift_inv = ~(e_cur >> 3);
+  assign e_shift_inv = ~{3'd0, e_high};
   assign s_shift     = s_value >> 3;
   assign csa_sum     = e_cur ^ e_shift_inv ^ s_shift;
   assign csa_carry   = (e_cur[30:0] & e_shift_inv[30:0]) | (e_cur[30:0] & s_shift[30:0]) | (e_shift_inv[30:0] & s_shift[30:0]);

@@ -43,7 +43,6 @@ module vbf_regs (
   logic        capture_clk;
   logic        write_now;
   logic        we;
-  logic [7:0]  addr;
   logic [31:0] wdata;
 
   vbf_sync u_req_sync (
@@ -82,9 +81,9 @@ module vbf_regs (
   );
 
   always_ff @(posedge capture_clk) begin
-    we    <= access_we;
-    addr  <= access_addr;
-    wdata <= access_wdata;
+    we          <= access_we;
+    wdata       <= access_wdata;
+    reg_subband <= access_addr[3:1];
   end
 
   assign write_now = access_now && we;
@@ -93,24 +92,63 @@ module vbf_regs (
   // Address decode
   // ---------------------------------------------------------------------------
 
-  logic       hit_control;
-  logic       hit_status;
-  logic [3:0] hit_shift;
-  logic [3:0] hit_end;
-  logic       hit_select;
+  // The address is decoded before capture, and each select is kept once for
+  // every field of the read word that it steers, because one held address
+  // bit would reach about 50 mux inputs.
+  logic       decode_control;
+  logic       decode_status;
+  logic [3:0] decode_shift;
+  logic [3:0] decode_end;
+  logic [1:0] decode_select;
 
-  assign hit_control = addr == 8'h00;
-  assign hit_status  = addr == 8'h01;
-  assign hit_select  = addr[7:4] == 4'h2;
+  assign decode_control   = access_addr == 8'h00;
+  assign decode_status    = access_addr == 8'h01;
+  assign decode_select[0] = access_addr[7:4] == 4'h2 && !access_addr[0];
+  assign decode_select[1] = access_addr[7:4] == 4'h2 && access_addr[0];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      hit_shift[j] = addr == 8'(8'h04 + j);
-      hit_end[j]   = addr == 8'(8'h08 + j);
+      decode_shift[j] = access_addr == 8'(8'h04 + j);
+      decode_end[j]   = access_addr == 8'(8'h08 + j);
     end
   end
 
-  assign reg_subband = addr[3:1];
+  logic       hit_control;
+  logic       hit_status;
+  logic       clear_status;
+  logic [3:0] hit_shift  [4];
+  logic [3:0] hit_end    [2];
+  logic [1:0] hit_select [2];
+
+  always_ff @(posedge capture_clk) begin
+    hit_control  <= decode_control;
+    hit_status   <= decode_status;
+    clear_status <= decode_status && access_we;
+  end
+
+  // One copy for each byte of a shift word
+  for (genvar b = 0; b < 4; b++) begin : g_shift_select
+    vbf_copy_reg #(.Width(4)) u_copy (
+      .clk   (capture_clk),
+      .d     (decode_shift),
+      .q     (hit_shift[b])
+    );
+  end
+
+  // One copy for each END field, and one for each pair of ranks
+  for (genvar h = 0; h < 2; h++) begin : g_field_select
+    vbf_copy_reg #(.Width(4)) u_end (
+      .clk   (capture_clk),
+      .d     (decode_end),
+      .q     (hit_end[h])
+    );
+
+    vbf_copy_reg #(.Width(2)) u_select (
+      .clk   (capture_clk),
+      .d     (decode_select),
+      .q     (hit_select[h])
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Shadow set
@@ -139,7 +177,7 @@ module vbf_regs (
 
     vbf_clock_gate u_shift_gate (
       .clk       (clk),
-      .enable    ((write_now && hit_shift[j]) || !rst_n),
+      .enable    ((write_now && hit_shift[3][j]) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (shift_clk)
     );
@@ -154,7 +192,7 @@ module vbf_regs (
 
     vbf_clock_gate u_end_gate (
       .clk       (clk),
-      .enable    ((write_now && hit_end[j]) || !rst_n),
+      .enable    ((write_now && hit_end[1][j]) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (end_clk)
     );
@@ -225,7 +263,7 @@ module vbf_regs (
   logic [4:0] cleared;
 
   assign events  = {ev_wt_short, ev_discard, ev_sos_misplaced, ev_tlast_early, ev_tlast_missing};
-  assign cleared = write_now && hit_status ? wdata[4:0] : 5'd0;
+  assign cleared = access_now && clear_status ? wdata[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,39 +278,39 @@ module vbf_regs (
   // ---------------------------------------------------------------------------
 
   logic [31:0] read_value;
-  logic [19:0] select_half;
-  logic        select_low;
-  logic        select_high;
+  logic [31:0] read_shadow;
+  logic [31:0] read_control;
+  logic [31:0] read_status;
+  logic [31:0] shift_mask [4];
+  logic [31:0] end_word   [4];
+  logic [31:0] end_mask   [4];
+  logic [31:0] table_word [2];
+  logic [31:0] table_mask [2];
   logic        read_clk;
 
-  assign select_low  = hit_select && !addr[0];
-  assign select_high = hit_select && addr[0];
-  assign select_half = (reg_ranks[19:0] & {20{select_low}}) | (reg_ranks[39:20] & {20{select_high}});
+  for (genvar j = 0; j < 4; j++) begin : g_shadow_read
+    assign shift_mask[j] = {{8{hit_shift[3][j]}}, {8{hit_shift[2][j]}}, {8{hit_shift[1][j]}}, {8{hit_shift[0][j]}}};
+    assign end_word[j]   = {4'd0, shadow_end[j][23:12], 4'd0, shadow_end[j][11:0]};
+    assign end_mask[j]   = {4'd0, {12{hit_end[1][j]}}, 4'd0, {12{hit_end[0][j]}}};
+  end
+
+  // Word h of a subband holds ranks 4h to 4h+3, one byte each
+  for (genvar h = 0; h < 2; h++) begin : g_table_read
+    assign table_word[h] = {3'd0, reg_ranks[20*h+15 +: 5], 3'd0, reg_ranks[20*h+10 +: 5], 3'd0, reg_ranks[20*h+5 +: 5], 3'd0, reg_ranks[20*h +: 5]};
+    assign table_mask[h] = {{16{hit_select[1][h]}}, {16{hit_select[0][h]}}};
+  end
+
+  assign read_control = {30'd0, apply_at_swap && hit_control, apply_pending && hit_control};
+  assign read_status  = {20'd0, {st_weights_valid, st_active_half, st_swap_pending, apply_pending} & {4{hit_status}}, 3'd0, sticky & {5{hit_status}}};
 
   always_comb begin
-    read_value = '0;
-    if (hit_control) begin
-      read_value[1:0] = {apply_at_swap, apply_pending};
-    end
-    if (hit_status) begin
-      read_value[4:0]  = sticky;
-      read_value[11:8] = {st_weights_valid, st_active_half, st_swap_pending, apply_pending};
-    end
+    read_shadow = '0;
     for (int j = 0; j < 4; j++) begin
-      if (hit_shift[j]) begin
-        read_value = shadow_shift[j];
-      end
-      if (hit_end[j]) begin
-        read_value[11:0]  = shadow_end[j][11:0];
-        read_value[27:16] = shadow_end[j][23:12];
-      end
-    end
-    if (select_low || select_high) begin
-      for (int r = 0; r < 4; r++) begin
-        read_value[8*r +: 5] = select_half[5*r +: 5];
-      end
+      read_shadow = read_shadow | (shadow_shift[j] & shift_mask[j]) | (end_word[j] & end_mask[j]);
     end
   end
+
+  assign read_value = read_control | read_status | read_shadow | (table_word[0] & table_mask[0]) | (table_word[1] & table_mask[1]);
 
   // No reset here, so that a core reset during the acknowledge cannot hand
   // the cfg side cleared data.

@@ -25,7 +25,6 @@ module vbf_sorter (
   // ---------------------------------------------------------------------------
 
   logic        in_valid;
-  logic        in_first;
   logic        in_last;
   logic [4:0]  in_beam;
   logic [31:0] in_value [3];
@@ -41,7 +40,6 @@ module vbf_sorter (
   // The subband is steady from the close until well after the table write,
   // so wr_subband needs no enable.
   always_ff @(posedge clk) begin
-    in_first   <= e_beam == 5'd0;
     in_last    <= e_beam == 5'd31;
     in_beam    <= e_beam;
     wr_subband <= e_subband;
@@ -71,25 +69,36 @@ module vbf_sorter (
   // stays ahead and the lower beam index keeps the lower rank.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      below[i] = in_first || !entry_valid[i] || entry_value[i] < in_value[i / 3];
+      below[i] = !entry_valid[i] || entry_value[i] < in_value[i / 3];
     end
   end
 
   vbf_clock_gate u_gate (
     .clk       (clk),
-    .enable    (in_valid),
+    .enable    (in_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
 
+  // The list empties with beam 31 and at reset, so that beam 0 of a subband
+  // finds every entry free. A first-beam select would reach every entry mux.
   always_ff @(posedge gated_clk) begin
-    entry_valid[0] <= 1'b1;
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid[0] <= !in_last;
+      for (int i = 1; i < 8; i++) begin
+        entry_valid[i] <= entry_valid[i-1] && !in_last;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (below[0]) begin
       entry_value[0] <= in_value[0];
       entry_beam[0]  <= in_beam;
     end
     for (int i = 1; i < 8; i++) begin
-      entry_valid[i] <= entry_valid[i-1] && !in_first;
       if (below[i] && !below[i-1]) begin
         entry_value[i] <= in_value[i / 3];
         entry_beam[i]  <= in_beam;
