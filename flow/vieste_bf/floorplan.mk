@@ -4,8 +4,8 @@
 
 # Core height is the tile's, and the width is the sum of the bays laid out
 # in floorplan.tcl. Both sit on a 2.16 um grid (rows and M4 tracks).
-export DIE_AREA  = 0 0 555.12 125.28
-export CORE_AREA = 2.16 2.16 552.96 123.12
+export DIE_AREA  = 0 0 563.76 125.28
+export CORE_AREA = 2.16 2.16 561.60 123.12
 
 # Macros and pins are placed in the floorplan step itself
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl

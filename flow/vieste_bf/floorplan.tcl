@@ -62,12 +62,18 @@ if {[dict size $sram_of] != 8} {
 set order {S0 T0 T1 S1 S2 T2 T3 S3 S4 T4 T5 S5 S6 T6 T7 S7}
 
 # Widths in um. The channels hold no rows once the row halo is cut, and the
-# west and centre columns hold the top's own logic beside the bays.
+# west and centre columns hold the top's own logic beside the bays. The
+# history register file is too tall for the strip above the SRAMs, so it
+# stands in the centre column.
 set west_column   6.48
 set pin_channel   2.16
 set pair_channel  1.08
 set back_channel  1.08
-set centre_column 23.76
+set centre_column 32.4
+
+# SRAM read ports face the tiles' weight pins, 21.6 um above the tile's
+# lower edge (a multiple of the row and the M4 pitch)
+set sram_offset 21.6
 
 set tile_y [um [$core yMin]]
 set x      [expr {[um [$core xMin]] + $west_column}]
@@ -96,13 +102,13 @@ foreach column $order {
   }
   set x [expr {$x + $gap}]
 
-  # Tiles stand on the core's south edge and run its full height. SRAMs are
-  # flush with its north edge, so the bays' logic has one strip below them.
-  set height [um [[$inst getMaster] getHeight]]
+  # Tiles stand on the core's south edge and run its full height. SRAMs
+  # leave a strip below them for the broadcast and one above for the weight
+  # writes and the beam returns.
   if {$kind eq "T"} {
     set y $tile_y
   } else {
-    set y [expr {[um [$core yMax]] - $height}]
+    set y [expr {$tile_y + $sram_offset}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM

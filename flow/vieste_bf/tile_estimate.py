@@ -13,11 +13,11 @@ WIDTH = 45.36
 HEIGHT = 120.96
 
 # M4 pins on the west edge; the weights face the SRAM read port, which the
-# top places 36.96 um above the tile's lower edge
+# top places 21.6 um above the tile's lower edge
 PIN_LAYER = "M4"
 PIN_SIZE = 0.024
 TRACK = 0.048
-SRAM_Y = 36.96
+SRAM_Y = 21.6
 SRAM_PIN_PITCH = 0.288
 SRAM_PIN_OFFSET = 0.048
 
