@@ -436,7 +436,9 @@ held value of beam b out                  R + 2 + b
 ========================================= ===============================
 
 ``bc_in_band``, ``bc_close``, ``bc_discard`` and ``shift`` are taken with
-slot 0 and hold for the subcarrier. A subcarrier's slots come in order 0 to
+slot 0 and hold for the subcarrier. ``bc_data`` is taken with the first slot
+of each group (s[1:0] = 0) and ignored on the group's other slots, although
+the top repeats the group there. A subcarrier's slots come in order 0 to
 15 with gaps where ``bc_valid`` is 0. Beam b accumulates over slots b, 4+b,
 8+b and 12+b. When slot 12+b of a subcarrier with ``bc_close`` 1 reaches the
 energy stage, the held value of beam b becomes min(sum >> 8, 2^32 - 1) of the
@@ -444,7 +446,10 @@ open sum, unless ``bc_discard`` is 1, and the sum restarts from the
 subcarrier's own energy, or from 0 when ``bc_in_band`` is 0. Without a close
 the energy is added when ``bc_in_band`` is 1. A new ``esum_req`` comes no
 sooner than 4 cycles after the previous one. After a reset the sums, the held
-values and both valid outputs are 0.
+values and both valid outputs are 0. A reset of the tile lasts at least two
+cycles, or is followed by one cycle without a slot. A slot 0 in the first
+cycle after a one-cycle pulse takes wrong samples. The top holds the tiles in
+reset for far longer.
 
 9 Scan
 ======

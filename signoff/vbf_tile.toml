@@ -57,3 +57,13 @@ model = ["tb/sram/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/sram/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Tile bench
+# ----------------------------------------------------------------------------
+
+# Drives the tile's ports alone, with noise wherever the tile ignores them
+[[extra_bench]]
+top      = "vbf_tile_tb"
+files    = ["tb/vbf_tile_tb.sv"]
+plusargs = ["+seed=1 +reset_gap=1", "+seed=2 +reset_gap=1", "+seed=3 +min_reset=2", "+seed=4 +min_reset=2"]
