@@ -20,6 +20,7 @@ Run                       Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Ov
 ========================= ======== ============ ========= ========= ========= ========== ======= ===========
 tile_place_lvt_slvt       (1)      placement    +152.5    0         n/a       n/a        n/a     n/a (2)
 tile_place_lvt            c3dde15  placement    +157.2    0         -5.5      0          n/a     2,917
+tile_place_final          a64b53f  placement    +158.9    0         n/a       n/a        n/a     2,889
 top_place_estimate        990a9b4  placement    -305.6    -3,660.7  -18.4     52,839     n/a     2,856 (3)
 ========================= ======== ============ ========= ========= ========= ========== ======= ===========
 
@@ -71,8 +72,19 @@ The beam-select decode had already moved from MUL into ACC in c3dde15. Commit
 62c11a0 then moved the half adders and first prefix level of the rounding
 adder ahead of the done registers, which store generate and propagate pairs
 instead of carry-save rows. Synthesis shows about 28 ps moved from RND to ACC
-with two fewer flops. The placed figure after that change has not been
-measured yet. A carry-save level moved from MUL to ACC was rejected, because
+with two fewer flops. The placement of a64b53f (run tile_place_final)
+confirms it, with every stage inside the window.
+
+===== =========== ================
+Stage c3dde15     a64b53f
+===== =========== ================
+MUL   696         700
+ACC   628         669
+RND   746         690
+SQR   695         704
+NRG   701         731
+===== =========== ================
+ A carry-save level moved from MUL to ACC was rejected, because
 it left MUL at about 594 ps placed and added 240 flops.
 
 2.3 Top placement with the planned tile abstract

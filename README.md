@@ -16,8 +16,8 @@ gather and the register port.
 
 ![Placed tile](runs/vbf_tile_place.png)
 
-The picture is the placement density of the tile from run tile_place_lvt
-(runs/README.rst).
+The picture is the placement density of the tile from run tile_place_final
+(runs/README.rst). The top has no layout picture yet.
 
 ## Status
 
@@ -40,15 +40,16 @@ results. Figures come from the runs named, at the commit named.
 | Bench, ten runs | BENCH PASS | all pass | signoff design,bench, 62c11a0 |
 | Coverage | 90% lines and branches | 99.9% lines, 99.6% branches | signoff coverage, f54bbad |
 | Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants, f54bbad |
-| Mutants, tile | 26 of 30, 14 of 20 | within the bars, 6 control survivors | signoff mutants, 990a9b4 |
-| Tile cells | estimate 27,000 | 20,971 after synthesis | tile_place_lvt |
+| Mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tile bench | signoff mutants, 2da8ab3 |
+| Tile cells | estimate 27,000 | 20,424 placed | tile_place_final, a64b53f |
 | Top cells (own) | estimate 17,000 | 15,808 after synthesis | top_place_estimate |
-| Tile setup at placement | at least -50 ps | +157 ps | tile_place_lvt, c3dde15 |
+| Tile setup at placement | at least -50 ps | +159 ps | tile_place_final, a64b53f |
 | Top setup at placement | at least -50 ps | -306 ps | top_place_estimate, 990a9b4 |
-| Stage balance, tile | 650 to 950 ps per stage | ACC 628 ps, others 695 to 746 ps | targets.py on tile_place_lvt |
+| Stage balance, tile (placed) | 650 to 950 ps per stage | MUL 700, ACC 669, RND 690, SQR 704, NRG 731 ps | targets.py on tile_place_final, a64b53f |
+| Stage balance, tile (routed) | 650 to 950 ps per stage | not measured, the tile is not routed | |
 | Fanout, synthesized | at most 16 sinks | tile 16; top 15 | targets.py, synthesis at the landing commit |
-| Fanout, placed | at most 16 sinks | tile 16; top 48 before the register decode was registered | targets.py on tile_place_lvt, top_place_estimate |
-| Utilization | tile 60%, top 52% | tile 59.2%; top 37.5% | targets.py |
+| Fanout, placed | at most 16 sinks | tile 14; top 48 before the register decode was registered | targets.py on tile_place_final, top_place_estimate |
+| Utilization | tile 60%, top 52% | tile 59.3%; top 37.5% with the planned abstract | targets.py on tile_place_final, top_place_estimate |
 | SLVT share | at most 28% | tile 0%; top 9.6% | targets.py |
 | Setup and hold after routing, IR drop, DRC, LVS | signoff | not run | |
 
