@@ -132,8 +132,11 @@ def fanout(label, top, database="", netlist=""):
     report = os.path.join(OUT, f"fanout_{label}.rpt")
     lefs = [os.path.join(LEF, "asap7_tech_1x_201209.lef")] + sorted(glob.glob(os.path.join(LEF, "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(LEF, "fakeram_256x128.lef"), os.path.join(LEF, "fakeregfile_128x64.lef")]
-    tile_lef = os.path.join(ROOT, "build", "vbf_tile", "views", "vbf_tile.lef")
-    if top == "vieste_bf" and os.path.exists(tile_lef):
+    # The top's estimate variant is built on the planned tile abstract
+    views = "estimate" if os.environ.get("TOP_VARIANT") == "estimate" else "views"
+    tile_lef = os.path.join(ROOT, "build", "vieste_bf", "estimate", "vbf_tile.lef") if views == "estimate" \
+        else os.path.join(ROOT, "build", "vbf_tile", "views", "vbf_tile.lef")
+    if top == "vieste_bf":
         lefs.append(tile_lef)
     code = openroad(os.path.join(ROOT, "scripts", "fanout.tcl"), report + ".log",
                     DESIGN_DB=database, NETLIST=netlist, TOP=top, LEFS=" ".join(lefs),

@@ -47,7 +47,7 @@ results. Figures come from the runs named, at the commit named.
 | Top setup at placement | at least -50 ps | -306 ps | top_place_estimate, 990a9b4 |
 | Stage balance, tile (placed) | 650 to 950 ps per stage | MUL 700, ACC 669, RND 690, SQR 704, NRG 731 ps | targets.py on tile_place_final, a64b53f |
 | Stage balance, tile (routed) | 650 to 950 ps per stage | not measured, the tile is not routed | |
-| Fanout, synthesized | at most 16 sinks | tile 16; top 15 | targets.py, synthesis at the landing commit |
+| Fanout, synthesized | at most 16 sinks | tile 14; top 16 | targets.py in make ci, f6b1b3f |
 | Fanout, placed | at most 16 sinks | tile 14; top 48 before the register decode was registered | targets.py on tile_place_final, top_place_estimate |
 | Utilization | tile 60%, top 52% | tile 59.3%; top 37.5% with the planned abstract | targets.py on tile_place_final, top_place_estimate |
 | SLVT share | at most 28% | tile 0%; top 9.6% | targets.py |
