@@ -379,8 +379,10 @@ Requests                             Outcome
 weight write and weight read         writes use only cycles without a read
 commit word and half swap            the swap waits for every word of the set
                                      to be written (section 4)
-register write and shadow copy       the copy takes the shadow set as it was
-                                     before a write in the same cycle
+register write and shadow copy       the copy is made in the cycle after the
+                                     beat or swap that triggers it and takes
+                                     the shadow set as it was before a write
+                                     in that cycle
 APPLY and start of symbol            section 6
 status clear and status event        the event wins and the bit stays 1
 selection write and selection read   a read returns the 4 ranks of the word

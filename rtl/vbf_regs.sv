@@ -213,10 +213,13 @@ module vbf_regs (
   // Active set
   // ---------------------------------------------------------------------------
 
-  logic apply_pending;
-  logic apply_at_swap;
-  logic copy;
-  logic active_clk;
+  logic         apply_pending;
+  logic         apply_at_swap;
+  logic         copy;
+  logic         copy_now;
+  logic         active_clk;
+  logic [95:0]  active_end_held;
+  logic [95:0]  shadow_end_flat;
 
   assign copy = apply_pending && (apply_at_swap ? apply_swap : apply_sos);
 
@@ -235,24 +238,45 @@ module vbf_regs (
     end
   end
 
+  // The copy is made one cycle after the beat that asks for it. Its request
+  // comes from the sample port, and the gate's copies stand next to the
+  // tiles across the die, so a gate enable taken straight from the port
+  // missed the period by over 500 ps. The feeder's lookup in the copy cycle
+  // reads the shadow ENDs through the bypass below.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_now <= 1'b0;
+    end else begin
+      copy_now <= copy;
+    end
+  end
+
   vbf_clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (copy || !rst_n),
+    .enable    (copy_now || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );
 
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      shadow_end_flat[24*j +: 24] = shadow_end[j];
+    end
+  end
+
   always_ff @(posedge active_clk) begin
     if (!rst_n) begin
-      active_shift <= '0;
-      active_end   <= {8{12'd4095}};
+      active_shift    <= '0;
+      active_end_held <= {8{12'd4095}};
     end else begin
       for (int j = 0; j < 4; j++) begin
         active_shift[32*j +: 32] <= shadow_shift[j];
-        active_end[24*j +: 24]   <= shadow_end[j];
       end
+      active_end_held <= shadow_end_flat;
     end
   end
+
+  assign active_end = copy_now ? shadow_end_flat : active_end_held;
 
   // ---------------------------------------------------------------------------
   // Status
