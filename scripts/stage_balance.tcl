@@ -49,7 +49,7 @@ dict for {stage patterns} $stages {
   set handle [open $path_file]
   set text [read $handle]
   close $handle
-  if {![regexp {clock network delay \((?:ideal|propagated)\)\s+(-?[0-9.]+)} $text -> latency] ||
+  if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \((?:ideal|propagated)\)} $text -> latency] ||
       ![regexp {([-0-9.]+)\s+data arrival time} $text -> arrival] ||
       ![regexp {Startpoint: (\S+)} $text -> start] ||
       ![regexp {Endpoint: (\S+)} $text -> finish]} {

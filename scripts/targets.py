@@ -99,6 +99,9 @@ def stage_balance(label, database, spef=""):
     if not os.path.exists(database):
         record(f"stage_balance_{label}", "no database", f"{STAGE_MIN_PS:g}-{STAGE_MAX_PS:g} ps", False, database)
         return
+    if spef and not os.path.exists(spef):
+        record(f"stage_balance_{label}", "no parasitics", f"{STAGE_MIN_PS:g}-{STAGE_MAX_PS:g} ps", False, spef)
+        return
     report = os.path.join(OUT, f"stages_{label}.rpt")
     code = openroad(os.path.join(ROOT, "scripts", "stage_balance.tcl"), report + ".log",
                     LIBS=" ".join(libs("SS")), DESIGN_DB=database, SPEF=spef,
@@ -194,8 +197,7 @@ def main():
         utilization("tile_place", "vbf_tile", os.path.join(tile, "3_place.odb"))
         utilization("top_place", "vieste_bf", os.path.join(top, "3_place.odb"))
     if "route" in stages:
-        spef = os.path.join(ROOT, "build", "signoff", "vbf_tile", "parasitics", "SS.spef")
-        stage_balance("tile_route", os.path.join(tile, "6_final.odb"), spef if os.path.exists(spef) else "")
+        stage_balance("tile_route", os.path.join(tile, "6_final.odb"), os.path.join(tile, "6_final.spef"))
         utilization("tile_route", "vbf_tile", os.path.join(tile, "6_final.odb"))
         utilization("top_route", "vieste_bf", os.path.join(top, "6_final.odb"))
 
