@@ -311,70 +311,92 @@ for {set round 0} {$round < 2} {incr round} {
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Each SRAM hangs on the net of its bay's tree, from the bay driver down,
-# whose fast-corner arrival lies closest to 50 ps ahead of the bay's
-# register leaves. The SRAMs' 50 ps hold then needs few buffers at their
-# inputs.
+# Each SRAM clock pin gets a buffer of its own in the row next to the pin,
+# which lies at the SRAM's north end. The buffer takes its clock from the net
+# of its bay's tree, from the bay driver down, that brings the fast-corner
+# arrival at the SRAM pin closest to 50 ps ahead of the bay's register
+# leaves. The SRAMs' 50 ps hold then needs few buffers at their inputs.
+# Bays without registers of their own feed the buffer from their driver
+# through a delay chain, against the leaves of all bays.
 set lead 50.0
 set all_leaves {}
 foreach root $::vbf_tap_nets {
   lappend all_leaves {*}[vbf_leaves $root]
 }
-foreach entry $::vbf_sram_pins {
-  lassign $entry name pin bay
-  set iterm [[$block findInst $name] findITerm $pin]
-  set leaves [vbf_bay_leaves $bay]
 
-  # A bay without registers of its own gets a short chain from its driver
-  # down to the common leaf arrival less the lead
-  if {![llength $leaves]} {
-    set want [expr {[vbf_mean_arrival $all_leaves min] - $lead}]
-    set net [$block findNet clock_bay${bay}_srams]
-    if {$net eq "NULL"} {
-      lassign [[$block findInst clock_bay$bay] getLocation] x y
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_bay${bay}_sram]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect [$block findNet clock_bay$bay]
-      set net [odb::dbNet_create $block clock_bay${bay}_srams]
-      [$buffer findITerm Y] connect $net
-    }
-    $iterm connect $net
-    estimate_parasitics -placement
-    for {set count 0} {$count < 40} {incr count} {
-      if {[get_property [get_pins $name/$pin] arrival_min_rise] >= $want - 5.0} {
-        break
-      }
-      vbf_delay clock_bay${bay}_sram/A 1 clock_bay${bay}_sram
-      estimate_parasitics -placement
-    }
-    utl::info FLW 955 [format "SRAM %s/%s on clock_bay%d_srams behind %d delay buffers, %.1f ps from 50 ps ahead at FF" \
-      $name $pin $bay $count [expr {abs([get_property [get_pins $name/$pin] arrival_min_rise] - $want)}]]
-    continue
-  }
-
-  set want [expr {[vbf_mean_arrival $leaves min] - $lead}]
+proc vbf_pick_net {nets want} {
   set best ""
   set error ""
-  foreach net [vbf_tree_nets clock_bay$bay] {
-    set driver [vbf_driver_pin $net]
-    set arrival [get_property [get_pins $driver] arrival_min_rise]
+  foreach net $nets {
+    set arrival [get_property [get_pins [vbf_driver_pin $net]] arrival_min_rise]
     if {$error eq "" || abs($arrival - $want) < $error} {
       set best $net
       set error [expr {abs($arrival - $want)}]
     }
   }
-  $iterm connect $best
-  utl::info FLW 955 [format "SRAM %s/%s on %s, %.1f ps from 50 ps ahead at FF" \
-    $name $pin [$best getName] $error]
+  return $best
 }
-estimate_parasitics -placement
+
+set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+foreach entry $::vbf_sram_pins {
+  lassign $entry name pin bay
+  set sram [$block findInst $name]
+  set iterm [$sram findITerm $pin]
+  set leaves [vbf_bay_leaves $bay]
+  set reference [expr {[llength $leaves] ? $leaves : $all_leaves}]
+  set want [expr {[vbf_mean_arrival $reference min] - $lead}]
+
+  set box [$iterm getBBox]
+  set tag [string map {\\ {} [ _ ] {} . _} $name]_$pin
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_$tag]
+  $buffer setLocation [$box xMin] [expr {[[$sram getBBox] yMax] + 6 * $row}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_$tag]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set input [$buffer findITerm A]
+
+  if {![llength $leaves]} {
+    $input connect [$block findNet clock_bay$bay]
+    estimate_parasitics -placement
+    for {set count 0} {$count < 40} {incr count} {
+      if {[get_property [get_pins $name/$pin] arrival_min_rise] >= $want - 5.0} {
+        break
+      }
+      vbf_delay clock_$tag/A 1 clock_$tag
+      estimate_parasitics -placement
+    }
+  } else {
+    # The buffer and its wires add their own delay, so the choice is made
+    # again with what the first one measured
+    set nets [vbf_tree_nets clock_bay$bay]
+    set aim $want
+    for {set round 0} {$round < 3} {incr round} {
+      set source [vbf_pick_net $nets [expr {$aim - 15.0}]]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $source
+      estimate_parasitics -placement
+      set off [expr {[get_property [get_pins $name/$pin] arrival_min_rise] - $want}]
+      if {abs($off) < 8.0} {
+        break
+      }
+      set aim [expr {$aim - $off}]
+    }
+  }
+  set arrival [get_property [get_pins $name/$pin] arrival_min_rise]
+  utl::info FLW 955 [format "SRAM %s/%s from %s, %.1f ps at FF against %.1f wanted" \
+    $name $pin [[$input getNet] getName] $arrival $want]
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+# The scan shift paths between neighbouring flops need hold buffers over the
+# whole top, more than the default cap of a fifth of the instances
+repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
