@@ -31,6 +31,8 @@ module vbf_history (
 
   logic       busy;
   logic [5:0] step;
+  logic [5:0] step_next;
+  logic [5:0] request_step;
   logic [2:0] subband;
   logic [7:0] updated;
   logic       fresh;
@@ -45,13 +47,19 @@ module vbf_history (
     end
   end
 
+  assign step_next = busy ? step + 6'd1 : 6'd0;
+
   always_ff @(posedge clk) begin
-    if (busy) begin
-      step <= step + 6'd1;
-    end else begin
-      step <= '0;
-    end
+    step <= step_next;
   end
+
+  // The tile requests decode their own copy of the step, which keeps every
+  // step bit within the fanout limit
+  vbf_copy_reg #(.Width(6)) u_request_step (
+    .clk   (clk),
+    .d     (step_next),
+    .q     (request_step)
+  );
 
   always_ff @(posedge clk) begin
     if (close_valid) begin
@@ -68,7 +76,7 @@ module vbf_history (
       esum_req <= '0;
     end else begin
       for (int t = 0; t < 8; t++) begin
-        esum_req[t] <= busy && step == 6'(4 * t);
+        esum_req[t] <= busy && request_step == 6'(4 * t);
       end
     end
   end

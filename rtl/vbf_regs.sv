@@ -218,6 +218,7 @@ module vbf_regs (
   logic         copy;
   logic         copy_now;
   logic         active_clk;
+  logic [15:0]  bypass;
   logic [95:0]  active_end_held;
   logic [95:0]  shadow_end_flat;
 
@@ -251,6 +252,16 @@ module vbf_regs (
     end
   end
 
+  // One copy of the copy cycle for each 6 bits of the END bypass, since each
+  // mux can take the select in both polarities
+  for (genvar c = 0; c < 16; c++) begin : g_bypass
+    vbf_copy_reg #(.Width(1)) u_copy (
+      .clk   (clk),
+      .d     (copy && rst_n),
+      .q     (bypass[c])
+    );
+  end
+
   vbf_clock_gate u_active_gate (
     .clk       (clk),
     .enable    (copy_now || !rst_n),
@@ -276,7 +287,11 @@ module vbf_regs (
     end
   end
 
-  assign active_end = copy_now ? shadow_end_flat : active_end_held;
+  always_comb begin
+    for (int i = 0; i < 96; i++) begin
+      active_end[i] = bypass[i / 6] ? shadow_end_flat[i] : active_end_held[i];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Status

@@ -62,16 +62,21 @@ module vbf_sorter (
   logic [31:0] entry_value [8];
   logic [4:0]  entry_beam  [8];
   logic [7:0]  entry_valid;
+  logic [7:0]  smaller;
   logic [7:0]  below;
   logic        gated_clk;
 
   // An entry is passed when it is empty or strictly smaller, so an equal value
   // stays ahead and the lower beam index keeps the lower rank.
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      below[i] = !entry_valid[i] || entry_value[i] < in_value[i / 3];
-    end
+  for (genvar i = 0; i < 8; i++) begin : g_compare
+    vbf_sorter_less u_less (
+      .entry (entry_value[i]),
+      .value (in_value[i / 3]),
+      .less  (smaller[i])
+    );
   end
+
+  assign below = ~entry_valid | smaller;
 
   vbf_clock_gate u_gate (
     .clk       (clk),
