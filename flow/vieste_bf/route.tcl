@@ -14,3 +14,17 @@ set_global_routing_layer_adjustment M7    0.15
 # (PSM-0021). These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Buffers that repair puts on a long net over a tile pair cannot stand there,
+# and the flow's legalization after global routing reaches only 27 um, less
+# than half a pair. Its detailed_placement may move them up to 60 um, to the
+# nearest bay.
+if {[info commands ::vbf_detailed_placement] eq ""} {
+  rename ::detailed_placement ::vbf_detailed_placement
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {60 12}
+    }
+    return [::vbf_detailed_placement {*}$args]
+  }
+}
