@@ -263,3 +263,136 @@ targets:
 
 xcheck:
 	scripts/xcheck.sh
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# Layout, abstract, Liberty, netlist, parasitics and constraints of each
+# level, from the layout that sign-off reads. Nothing is built here, so a
+# file that is missing, or older than its database, fails the level.
+HANDOFF       := build/handoff
+HANDOFF_MODES := func shift
+
+# Files written from each level's database, as SOURCE=NAME
+HANDOFF_TILE_DB := $(TILE_RESULTS)/6_final.odb
+HANDOFF_TILE    := $(TILE_RESULTS)/6_final.gds=vbf_tile.gds \
+                   $(TILE_VIEWS)/vbf_tile.lef=vbf_tile.lef \
+                   $(foreach corner,ss tt ff,$(TILE_VIEWS)/vbf_tile_$(corner).lib=vbf_tile_$(corner).lib) \
+                   $(TILE_RESULTS)/6_final.v=vbf_tile.v \
+                   $(TILE_RESULTS)/6_final.spef=vbf_tile.spef
+
+HANDOFF_TOP_DB := $(TOP_HANDOFF_RESULTS)/6_final.odb
+HANDOFF_TOP    := $(TOP_HANDOFF_RESULTS)/6_final.gds=vieste_bf.gds \
+                  $(TOP_VIEWS)/vieste_bf.lef=vieste_bf.lef \
+                  $(foreach corner,ss tt ff,$(TOP_VIEWS)/vieste_bf_$(corner).lib=vieste_bf_$(corner).lib) \
+                  $(TOP_HANDOFF_RESULTS)/6_final.v=vieste_bf.v \
+                  $(TOP_HANDOFF_RESULTS)/6_final.spef=vieste_bf.spef
+
+# Arguments: level, database, SOURCE=NAME pairs, targets that write them
+define handoff_check
+@status=0; \
+if [ ! -f $(2) ]; then echo "FAIL handoff $(1): $(2) not found"; status=1; fi; \
+for pair in $(3); do \
+  file=$${pair%=*}; \
+  if [ ! -f $$file ]; then echo "FAIL handoff $(1): $$file not found"; status=1; \
+  elif [ $(2) -nt $$file ]; then echo "FAIL handoff $(1): $$file is older than $(2)"; status=1; fi; \
+done; \
+for mode in $(HANDOFF_MODES); do \
+  if [ ! -f constraints/$(1)_$$mode.sdc ]; then echo "FAIL handoff $(1): constraints/$(1)_$$mode.sdc not found"; status=1; fi; \
+done; \
+if [ $$status -ne 0 ]; then echo "FAIL handoff $(1): these files are written by make $(4)"; fi; \
+exit $$status
+endef
+
+# Arguments: level, database, SOURCE=NAME pairs
+define handoff_copy
+@mkdir -p $(HANDOFF)/$(1)
+@for pair in $(3); do cp $${pair%=*} $(HANDOFF)/$(1)/$${pair#*=}; done
+@cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
+@{ echo "$(1) hand-off, database written $$(date -r $(2) '+%F %T')"; \
+   echo; \
+   printf '%-20s %-60s %s\n' File Source Database; \
+   for pair in $(3); do printf '%-20s %-60s %s\n' $${pair#*=} $${pair%=*} $(2); done; \
+   for mode in $(HANDOFF_MODES); do printf '%-20s %-60s %s\n' $(1)_$$mode.sdc constraints/$(1)_$$mode.sdc none; done; \
+   echo; \
+   echo "The constraints also source: $$(grep -h '^source ' $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) | cut -d' ' -f2 | sort -u | xargs)"; \
+ } > $(HANDOFF)/$(1)/MANIFEST
+@echo "handoff $(1): $$(ls $(HANDOFF)/$(1) | wc -l) files in $(HANDOFF)/$(1)"
+endef
+
+.PHONY: handoff handoff-vbf_tile handoff-vieste_bf
+handoff: handoff-vbf_tile handoff-vieste_bf
+
+handoff-vbf_tile:
+	rm -rf $(HANDOFF)/vbf_tile
+	$(call handoff_check,vbf_tile,$(HANDOFF_TILE_DB),$(HANDOFF_TILE),tile-final tile-views)
+	$(call handoff_copy,vbf_tile,$(HANDOFF_TILE_DB),$(HANDOFF_TILE))
+
+# The top's views must come from the hand-off variant, with the current
+# script and constraints, and the top must hold the tile that is handed off
+handoff-vieste_bf:
+	rm -rf $(HANDOFF)/vieste_bf
+	$(call handoff_check,vieste_bf,$(HANDOFF_TOP_DB),$(HANDOFF_TOP),$(if $(filter eco,$(TOP_HANDOFF_VARIANT)),top-eco,top-final) top-views)
+	@for view in $(filter %.lef %.lib,$(HANDOFF_TOP)); do \
+	  view=$${view%=*}; \
+	  if ! grep -qsx '$(TOP_HANDOFF_VARIANT)' $(TOP_STAMPS)/views.sum || [ $(TOP_STAMPS)/views.sum -nt $$view ]; then \
+	    echo "FAIL handoff vieste_bf: $$view was not written from the $(TOP_HANDOFF_VARIANT) layout with the current script (make top-views)"; \
+	    exit 1; \
+	  fi; \
+	done
+	@status=0; \
+	for pair in $(filter %.gds %.lef %.lib,$(HANDOFF_TILE)); do \
+	  copy=$(TOP_WORK)/tile_views/$${pair#*=}; \
+	  if ! cmp -s $${pair%=*} $$copy; then echo "FAIL handoff vieste_bf: $$copy differs from $${pair%=*}"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL handoff vieste_bf: the top holds another tile than the one handed off"; fi; \
+	exit $$status
+	$(call handoff_copy,vieste_bf,$(HANDOFF_TOP_DB),$(HANDOFF_TOP))
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS with their ECOs and views, the sign-off command on each
+# level, then the project's own checks on the layouts that sign-off reads. A
+# failed step does not stop the later ones, but the rule fails at the end
+# unless all steps passed and both levels gave SIGNOFF PASS.
+SIGNOFF_OUT  := build/signoff
+
+# Make is named through a variable, so that make -n prints this recipe and
+# runs none of it. A recipe line that names it directly runs even under -n.
+SIGNOFF_MAKE  = $(MAKE) --no-print-directory
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	summary=(); \
+	record() { summary+=("$$(printf '%-14s %s' "$$1" "$$2")"); if [[ $$2 != pass ]]; then status=1; fi; }; \
+	step() { local name=$$1; shift; if "$$@"; then record $$name pass; else record $$name FAIL; return 1; fi; }; \
+	level() { local name=$$1; shift; \
+	  signoff run -j $(NUM_CORES) signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name "$$@" 2>&1 | tee $(SIGNOFF_OUT)/$$name.log || :; \
+	  if grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$name.log; then record $$name pass; \
+	  else record $$name "$$(grep '^SIGNOFF' $(SIGNOFF_OUT)/$$name.log | tail -n 1)"; fi; }; \
+	\
+	if step tile $(SIGNOFF_MAKE) tile-final tile-views; then \
+	  step tile-eco $(SIGNOFF_MAKE) tile-eco || :; \
+	  if step tile-snapshot $(SIGNOFF_MAKE) top-tile-snapshot; then \
+	    step top $(SIGNOFF_MAKE) top-final top-eco top-views || :; \
+	  fi; \
+	else \
+	  record top "not built, the tile failed"; \
+	fi; \
+	\
+	level vbf_tile; \
+	level vieste_bf -D layout=$(TOP_HANDOFF_VARIANT); \
+	\
+	step targets python3 scripts/targets.py latency synth place route || :; \
+	step scan-sim $(SIGNOFF_MAKE) scan-sim CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) || :; \
+	step xcheck $(SIGNOFF_MAKE) xcheck || :; \
+	step flat-sta $(SIGNOFF_MAKE) flat-sta CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) || :; \
+	\
+	echo; \
+	printf '%s\n' "$${summary[@]}"; \
+	exit $$status

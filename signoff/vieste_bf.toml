@@ -57,7 +57,7 @@ name   = "vbf_tile"
 lef    = "build/vieste_bf/tile_views/vbf_tile.lef"
 gds    = "build/vieste_bf/tile_views/vbf_tile.gds"
 lib    = { slow = "build/vieste_bf/tile_views/vbf_tile_ss.lib", typical = "build/vieste_bf/tile_views/vbf_tile_tt.lib", fast = "build/vieste_bf/tile_views/vbf_tile_ff.lib" }
-report = "build/signoff/tile_full/report.json"
+report = "build/signoff/vbf_tile/report.json"
 
 [[macro]]
 name  = "fakeram_256x128"

@@ -216,3 +216,42 @@ top-chains:
 top-image:
 	$(TOP_REPORT_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/image.tcl) RUN_LOG_NAME_STEM=image_$(TOP_STAGE) \
 	  TOP_STAGE=$(TOP_STAGE) IMAGE=$(abspath $(or $(IMAGE),$(TOP_WORK)/vieste_bf_$(TOP_STAGE).png))
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Views of the layout that sign-off reads, the ECO's by default, or
+# TOP_HANDOFF_VARIANT=base for the routed flow's own
+TOP_HANDOFF_VARIANT ?= eco
+TOP_HANDOFF_RESULTS := $(TOP_WORK)/results/asap7/vieste_bf/$(TOP_HANDOFF_VARIANT)
+TOP_VIEWS           := $(TOP_WORK)/views
+
+ifeq ($(TOP_HANDOFF_VARIANT),eco)
+TOP_HANDOFF_DONE := $(TOP_STAMPS)/eco.done
+else ifeq ($(TOP_HANDOFF_VARIANT),base)
+TOP_HANDOFF_DONE := $(TOP_STAMPS)/final.done
+else
+$(error TOP_HANDOFF_VARIANT is eco or base)
+endif
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/vieste_bf.lef $(TOP_VIEWS)/vieste_bf_ss.lib \
+           $(TOP_VIEWS)/vieste_bf_tt.lib $(TOP_VIEWS)/vieste_bf_ff.lib
+
+# The stamp names the variant, so that views of one layout are never taken
+# for those of the other
+$(TOP_STAMPS)/views.sum: STAGE_SETTINGS = $(TOP_HANDOFF_VARIANT)
+$(TOP_STAMPS)/views.sum: $(TOP_FLOW)/views.tcl constraints/vieste_bf_func.sdc $(TOP_TILE_VIEWS)/vbf_tile_ss.lib \
+                         $(TOP_TILE_VIEWS)/vbf_tile_tt.lib $(TOP_TILE_VIEWS)/vbf_tile_ff.lib FORCE
+	$(content_sum)
+
+# One session a corner, so that each view has its own clock-to-output
+$(TOP_VIEWS)/vieste_bf_%.lib: $(TOP_HANDOFF_DONE) $(TOP_STAMPS)/views.sum
+	@mkdir -p $(@D)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_HANDOFF_VARIANT) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) \
+	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* TOP_STAGE=6_final VIEW_FOLDER=$(abspath $(TOP_VIEWS))
+
+# The slow corner's session writes the abstract
+$(TOP_VIEWS)/vieste_bf.lef: $(TOP_VIEWS)/vieste_bf_ss.lib
+	test -f $@
