@@ -651,6 +651,31 @@ Inputs                           Arrive 600 ps after the clock edge
 Outputs                          Needed 650 ps before the next clock edge
 ================================ ============================================
 
+8.5 Outline at RTL freeze
+-------------------------
+
+The RTL was frozen at commit 923c9dc, the last change that a report called
+for. The outline of each level is fixed from then on, with the sizes in the
+following table.
+
+=============== ===================== ===================== ==================
+Level           Die (um)              Core (um)             Utilization
+=============== ===================== ===================== ==================
+``vbf_tile``    41.742 x 120.960      0.540 in from each    59.3% at floorplan
+                                      edge
+``vieste_bf``   530.496 x 127.440     2.160 to 528.336,     39.4% placed
+                                      2.160 to 123.120
+=============== ===================== ===================== ==================
+
+The tile's width follows from its synthesized cell area at 60%, which the
+frozen RTL keeps at 41.742 um. The top's length is set by
+the eight tiles and the eight SRAM bays, and its height by the tile, so the
+placeable area of about 8,600 um2 lies mostly in the strips above and below
+the 84 um SRAMs. The top's cells fill it to 39.4% once placed, against the planned 52%.
+Reaching 52% would need the centre column narrowed to about 10 um, which
+would push the feeder and the gather into the far strips. The outline is kept,
+and the miss is listed with the sign-off's open items.
+
 9 Power grid and IR drop
 ========================
 
