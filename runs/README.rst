@@ -268,3 +268,91 @@ Power is in mW. The routed tile read 6.32 mW in the sign-off run, against
 1.4 W/mm2 with one feed point a bump, 1.80 W/mm2 gives about 3.1%, over the
 top's 2.5% share. The 16 um pads spread each bump along its strap and lower
 this figure. It stands as an upper estimate until the routed top is checked.
+
+2.9 Top clock tree completed
+----------------------------
+
+The paths behind the -494 ps of run top_cts_trunk were read from a run of
+the tree and bay balance without repair (run top_cts_debug, 96ce15d). Every
+setup miss but a few SRAM inputs started at ``smp_tuser``.
+
+::
+
+    Startpoint: smp_tuser (input port clocked by core_clk)
+    Endpoint: u_regs_u_active_gate_u_icg_bay0
+      400.0  888.4 ^ input external delay
+    370.5 1684.8 ^ _22320_/Y (AO21x1_ASAP7_75t_L)
+    112.9 1797.7 ^ u_regs_u_active_gate_u_icg_bay0/ENA (ICGx2_ASAP7_75t_L)
+     -556.5   slack (VIOLATED)
+
+The start of symbol enabled the clock gate of the active register set in the
+same cycle, through six levels of framing logic. The tree copies that gate
+into each region that holds active registers, so the enable ran 250 um to
+the west bay, and the gate's clock arrives about 150 ps before the
+registers' mean, against which the port budget counts. Repair left
+-44.6 ps on three gate copies. The copy is now made one cycle later from a
+register (289bec3), with a bypass that shows the shadow ENDs to the feeder's
+lookup in the copy cycle. The bypass took its own fanout fix (923c9dc,
+section 2.10).
+
+The hold side had two causes. SRAM clock pins hung directly on tree nets
+were clocked late by their own wire, and repair stopped at its buffer limit
+(RSZ-0060) after 4,560 buffers, still failing on ``u_weight_ram0`` inputs.
+Each SRAM clock pin now has a buffer of its own beside it, fed from the
+tree net that puts it nearest 50 ps ahead of its bay's registers at FF.
+
+=========================== ============== ============== ===============
+Run                         Setup at SS    Hold at FF     Hold buffers
+=========================== ============== ============== ===============
+top_cts_trunk (96ce15d)     -493.8 ps      stopped        over 4,560
+top_cts_sram (96ce15d)      -44.6 ps       +5.0 ps        2,866
+top_cts_rtl2 (289bec3)      +3.6 ps        +5.0 ps        2,917
+top_cts (923c9dc)           +1.8 ps        +5.0 ps        3,425
+=========================== ============== ============== ===============
+
+Slack is from the flow's estimate after repair, with its 5 ps hold margin.
+No hold buffer was put on an SRAM input in any completed run, which is
+the count that review finding R12 asks for. In run top_cts_sram about 2,300 of the
+hold buffers sit on scan shift paths (SI pins), where neighbouring flops of a chain hang
+on different leaves of the tree. Chains are stitched by location before the
+tree exists, and restitching them by leaf after the tree was not tried.
+
+2.10 Fanout after the copy change
+---------------------------------
+
+The synthesized top of 289bec3 missed the fanout target. The copy cycle
+register fed all 96 bits of the END bypass (197 inputs), and after the
+netlist changed, synthesis folded the sorter's ``entry_valid[0]`` into the
+first entry's comparator (77 inputs). The placed netlist also gave the
+history's ``step[1]`` 17 inputs.
+
+::
+
+    worst 197 u_regs.copy_now$_SDFF_PN0_/QN
+    worst 77 u_sorter.entry_valid\[0\]$_SDFF_PN0_/QN
+
+The bypass now takes its select from 16 kept copies of the copy cycle, each
+serving 6 bits in both polarities (a first try with 6 copies gave 33 inputs
+each). Each entry compare stands in a hierarchy of its own, and the tile
+requests decode a copy of the step. The synthesized top of 923c9dc has 15
+inputs at most, and 16 after placement.
+
+2.11 Top global route
+---------------------
+
+The first global route of the top (run top_route_rtl2, 289bec3) started
+with overflow over the tile pairs on M6, the only horizontal layer there,
+and cleared it in 21 extra rounds (1,301 congested gcells after 5 rounds,
+448 after 10, 40 after 15, 3 after 20, none at the end). Global routing took
+19 minutes. Repair with the routed parasitics then found 228 slew
+violations and put 107 buffers on long nets, 14 of them over a tile pair,
+and legalization stopped.
+
+::
+
+    [INFO DPL-0034] Detailed placement failed on the following 14 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The flow's legalization reaches 27 um, and the middle of a pair lies 42 um
+from a bay. The route stage now lets that legalization move a cell up to
+60 um, so that such a buffer lands in the nearest bay.
