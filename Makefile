@@ -237,12 +237,13 @@ include scripts/checks.mk
 # Continuous integration
 # ============================================================================
 
-# The tile is tested where it stands in the top's bench, so its mutants are
-# drawn from its own RTL and judged by the same runs
+# Coverage joins from RTL freeze. The tile is tested where it stands in the
+# top's bench, so its mutants are drawn from its own RTL and judged by the
+# same runs
 .PHONY: ci-function ci-early
 ci-function:
-	signoff run -j $(NUM_CORES) signoff/vbf_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_vbf_tile
-	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml --only lock,design,bench,mutants --out build/signoff/ci_vieste_bf
+	signoff run -j $(NUM_CORES) signoff/vbf_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_vbf_tile
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_vieste_bf
 
 ci-early: tile-early
 	@test -n "$(TOP_EARLY_INPUT)" || { echo "TOP_EARLY_INPUT is not set by flow/vieste_bf/vieste_bf.mk" >&2; exit 1; }

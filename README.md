@@ -22,17 +22,17 @@ top_place_views is in `runs/vieste_bf_place.png`.
 
 ## Status
 
-The design is **not signed off** as a whole. The RTL, the reference model and the
-testbench are complete and pass. The tile `vbf_tile` is scan-inserted,
-routed and **signed off**: a full `signoff run` gave SIGNOFF PASS (run
-tile_record, on the tile flow of commit 10abcbf, with its figures in
-runs/signoff.csv), and its views are written from the routed database. The
-whole block is not signed off, because the top is not. The top level is placed with scan and the tile's routed
-views and meets setup with ideal clocks. Its clock tree step does not
-complete yet, so the top has no routing, no GDS and no sign-off run. RTL
-freeze has not been declared, because the top's clock tree and routing may
-still call for RTL changes. The open items are listed in signoff/pending and
-in the table below.
+The design is **not signed off** as a whole. The RTL, the reference model and
+the testbench are complete and pass, and the RTL is frozen at commit 923c9dc
+(specification, section 8.5). The tile `vbf_tile` is scan-inserted, routed
+and **signed off**: a full `signoff run` gave SIGNOFF PASS on the frozen RTL
+(run vbf_tile, commit 0eb5fd6, with its figures in runs/signoff.csv), and its
+views are written from the routed database. The top level is placed with
+scan and the tile's routed views, and its designed clock tree now completes
+with setup and hold met in the flow's estimate. Its detailed routing had not
+converged when this status was written, so the top has no GDS, no ECO and no
+sign-off run yet, and the whole block is not signed off. The open items are
+listed in signoff/pending and in the table below.
 
 ## Targets
 
@@ -41,32 +41,33 @@ results. Figures come from the runs named, at the commit named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | bench test=workload, 62c11a0 |
-| Latency | at most 44 cycles (target 36) | 28 cycles | bench test=workload, 62c11a0 |
-| Bench, ten runs | BENCH PASS | all pass | signoff design,bench, 62c11a0 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.6% branches | signoff coverage, f54bbad |
-| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants, f54bbad |
+| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | signoff bench, rtl_freeze_mut, 923c9dc |
+| Latency | at most 44 cycles (target 36) | 28 cycles | signoff bench, rtl_freeze_mut, 923c9dc |
+| Bench, ten runs | BENCH PASS | all pass | signoff bench, rtl_freeze_mut, 923c9dc |
+| Coverage | 90% lines and branches | 99.9% lines, 99.6% branches | signoff coverage, rtl_freeze_mut, 923c9dc |
+| Mutants, top | 26 of 30, 14 of 20 | 100% and 100% of control mutants | signoff mutants, rtl_freeze_mut, 923c9dc |
 | Mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tile bench | signoff mutants, 2da8ab3 |
 | Tile cells | estimate 27,000 | 20,424 placed | tile_place_final, a64b53f |
-| Top cells (own) | estimate 17,000 | 15,808 after synthesis, 18,015 placed | top_place_views, bab793a |
+| Top cells (own) | estimate 17,000 | 19,172 placed with scan | targets.py on the placed top, 923c9dc |
 | Tile setup at placement | at least -50 ps | +159 ps | tile_place_final, a64b53f |
 | Tile setup and hold, routed | at least 0 | +81.1 ps SS, +11.6 ps FF | signoff tile_full, 10abcbf |
 | Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.126%; 6.32 mW at TT | signoff tile_full, 10abcbf |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | signoff tile_record, 10abcbf |
-| Top setup at placement | at least -50 ps | +4.0 ps with scan (ideal clocks) | top_place_scan, 96ce15d |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | signoff vbf_tile, 0eb5fd6 (tile flow of 10abcbf) |
+| Top setup at placement | at least -50 ps | +13.2 ps with scan (ideal clocks) | top_place, 923c9dc |
+| Top clock tree | setup and hold met; R12 hold buffers on SRAM inputs | +1.8 ps SS, +5.0 ps FF (flow estimate), 3,425 hold buffers, none on an SRAM input | top_cts, 923c9dc |
 | Stage balance, tile (placed) | 650 to 950 ps per stage | MUL 700, ACC 669, RND 690, SQR 704, NRG 731 ps | targets.py on tile_place_final, a64b53f |
-| Stage balance, tile (routed) | 650 to 950 ps per stage | MUL 702, ACC 686, RND 688, SQR 709, NRG 744 ps | targets.py on tile_route, 7ce0263 |
-| Fanout, synthesized | at most 16 sinks | tile 14; top 16 | targets.py in make ci, f6b1b3f |
-| Fanout, placed | at most 16 sinks | tile 14; top 16 | targets.py on tile_place_final and top_place_views, bab793a |
-| Utilization | tile 60%, top 52% | tile 59.3% placed, 68.0% routed; top 38.7% with scan (missed, see signoff/pending) | targets.py on tile_place_final, tile_route and top_place_scan |
-| SLVT share | at most 28% | tile 0.4% routed; top 9.9% with scan | targets.py on tile_route and top_place_scan |
+| Stage balance, tile (routed) | 650 to 950 ps per stage | MUL 713, ACC 683, RND 686, SQR 714, NRG 752 ps with the routed SPEF | targets.py on tile_route, a21e51f |
+| Fanout, synthesized | at most 16 sinks | tile 14; top 15 | targets.py in make ci, 923c9dc |
+| Fanout, placed | at most 16 sinks | tile 15; top 16 | targets.py on the placed levels, 923c9dc |
+| Utilization | tile 60%, top 52% | tile 59.3% at floorplan, 68.0% routed; top 39.4% placed (missed, see signoff/pending) | targets.py on tile_route and the placed top, 923c9dc |
+| SLVT share | at most 28% | tile 0.4% routed; top 9.2% placed | targets.py on tile_route and the placed top, 923c9dc |
 | Power, whole block | none (for IR plan) | 119.7 mW at TT, estimate on synthesized netlists | make power-estimate, 7ce0263 |
 | Top setup and hold after routing, IR drop, DRC, LVS | signoff | not run, the top is not routed | |
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-runs the sign-off command's lock, design, bench and mutant checks on both
+runs the sign-off command's lock, design, bench, mutant and coverage checks on both
 levels, the tile's flow through global placement, the floorplan and scan
 check, the early constraint checks of both levels, the four-state simulation
 and the fanout target on the synthesized netlists.
@@ -85,6 +86,10 @@ Other targets are these.
 | `make scan-sim` | Scan shift simulation through every chain of a level |
 | `make power-estimate` | Power from the workload on the synthesized netlists |
 | `make flat-sta` | Timing across both levels with each tile's parasitics |
+| `make top-final` | Takes the top through clock tree and routing to GDS |
+| `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
+| `make handoff` | Collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
+| `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks |
 
 The reference model `model/vbf_model.py` is a bit-exact transaction model of
 the block. `python3 model/gen_cases.py` writes the ten bench cases into
