@@ -28,6 +28,12 @@ tile_eco                  10abcbf  ECO          n/a       n/a       n/a       n/
 tile_record               10abcbf  signoff      +81.1     0         +11.6     0          0       3,317 (8)
 top_place_scan            96ce15d  placement    +4.0      n/a       n/a       26 (6)     n/a     3,322 (3)
 top_cts_trunk             96ce15d  clock tree   -493.8    n/a       -135.9    n/a        n/a     n/a (7)
+top_cts_sram              96ce15d  clock tree   -44.6     -93.6     +5.0      n/a        n/a     n/a (9)
+top_cts_rtl2              289bec3  clock tree   +3.6      0         +5.0      n/a        n/a     n/a (9)
+top_route_rtl2            289bec3  global route n/a       n/a       n/a       0          n/a     n/a (10)
+top_place                 923c9dc  placement    +13.2     0         n/a       n/a        n/a     3,385 (3)
+top_cts                   923c9dc  clock tree   +1.8      0         +5.0      n/a        n/a     n/a (9)
+top_full                  923c9dc  signoff      -19.4     -19.4     -11.8     0          0 (11)  n/a
 ========================= ======== ============ ========= ========= ========= ========== ======= ===========
 
 (1) RTL before the tile trees were recoded; not committed as such.
@@ -46,6 +52,14 @@ wider north margin.
 trunk and bay balance before repair (section 2.7).
 (8) The same database as tile_full, run again with --record. Its verdict is
 SIGNOFF PASS, with the figures written to runs/signoff.csv.
+(9) The flow's estimate after repair: setup at SS, hold at FF with the
+flow's 5 ps margin (section 2.9).
+(10) Overflow cleared after 21 extra rounds. Legalization after repair then
+stopped on 14 buffers over a tile pair (section 2.11).
+(11) Router violations after detailed routing of run top_route. Slack from
+the sign-off run top_full: setup at SS, hold at FF, with 124 clock nets
+partly unannotated (section 2.12). Sign-off's DRC figure is in that section
+where the run reached it.
 
 2 Records
 =========
@@ -356,3 +370,48 @@ and legalization stopped.
 The flow's legalization reaches 27 um, and the middle of a pair lies 42 um
 from a bay. The route stage now lets that legalization move a cell up to
 60 um, so that such a buffer lands in the nearest bay.
+
+2.12 Top routing and the first full sign-off run
+------------------------------------------------
+
+The top of 923c9dc was routed with the legalization fix of section 2.11
+(run top_route). Global routing again cleared its overflow in 21 extra
+rounds, repair put 157 buffers on long nets and all were legalized. Detailed
+routing took 2 hours 18 minutes on 8 threads and ended with no violation.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 10946.    (round 0)
+    [INFO DRT-0199]   Number of violations = 1592.     (round 1)
+    [INFO DRT-0199]   Number of violations = 0.        (last round)
+
+The full sign-off run on that layout (run top_full, ``-D layout=base``,
+because the top's ECO stage has not been run) failed these checks.
+
+::
+
+    fail SS: 124 of 26064 loaded nets have no or partial parasitics (unrouted or open?)
+    fail slew/func/SS: 238 pins over; worst _15846_/Y 0.5033 ns (at most 0.32)
+    fail setup/func/SS: -0.019359 ns, ... to u_weight_ram7.u_ram/wd_in[67]; 1 of 15087 endpoints miss
+    fail hold/func/FF: -0.011837 ns, ... to u_weight_ram2.u_ram/wd_in[82]; 45 of 15023 endpoints miss
+    fail port_skew/func/SS/core_clk: 0.081926 ns (at most 0.05); 66 of 392 port registers over
+
+The run passed 18 checks, DRC (141 windows) and LVS among them. Seven more
+(rtl, structure, crossings, gatesim, equiv, power and ir) stopped in reading
+the layout's netlist.
+
+::
+
+    ERROR: Cannot add cell `\clknet_1_0__leaf_clock_bay0_registers_regs_leaf_delay9426'
+    because a signal with the same name was already created
+
+The clock tree step gave 126 cells the name of a net: the bay drivers are
+named like their nets, and the delay buffers that the bay and leaf balance
+inserts draw cell and net names from one counter under one prefix. Yosys
+refuses such a netlist, and a SPEF keeps one name map for nets and cells,
+so the internal nodes of those nets were read as pins of the cells. That is
+why exactly those clock nets lost part of their parasitics, in sign-off's
+extraction and in the flow's, and why flat timing (make flat-sta) found
+1,797 drivers without parasitics. The slack, port-skew and slew figures
+above are therefore not final. The top's scripted ECO stage now renames
+such cells before its repair, which changes no wire.

@@ -9,13 +9,28 @@ set source $::env(ECO_SOURCE)
 set target $::env(ECO_TARGET)
 read_db $source/6_final.odb
 read_sdc $source/6_final.sdc
+
+# The tree's bay drivers and delay buffers share their names with nets. A
+# SPEF keeps one name map for both, so the internal nodes of those nets were
+# read as pins of the cells, and 124 clock nets lost part of their
+# parasitics in the flow's extraction and in sign-off's. The cells take a
+# suffix, which changes no wire.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    incr renamed
+  }
+}
+utl::info FLW 962 "ECO: $renamed cells renamed apart from their nets."
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # Sign-off's own extraction for each corner where a run left it, else the
 # flow's single extraction for both
-foreach corner [sta::corners] {
-  set name [$corner name]
+foreach name $::env(CORNERS) {
   set own [expr {[info exists ::env(ECO_SPEF)] ? "$::env(ECO_SPEF)/[dict get {slow SS fast FF} $name].spef" : ""}]
   if {$own ne "" && [file exists $own]} {
     read_spef -corner $name $own
@@ -35,7 +50,6 @@ slack_line "Before the ECO"
 # Repair
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -54,7 +68,17 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design
 repair_timing_helper
+
+# Resized cells grew in place, so they move with the new ones
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -17,8 +17,8 @@ gather and the register port.
 ![Routed tile](runs/vbf_tile_route.png)
 
 The picture is the routed tile from run tile_route (runs/README.rst), M4 in
-green and M5 in red, with its pins on the west edge. The placed top from run
-top_place_views is in `runs/vieste_bf_place.png`.
+green and M5 in red, with its pins on the west edge. The routed top from run
+top_route, with its cells coloured by unit, is in `runs/vieste_bf_route.png`.
 
 ## Status
 
@@ -27,11 +27,17 @@ the testbench are complete and pass, and the RTL is frozen at commit 923c9dc
 (specification, section 8.5). The tile `vbf_tile` is scan-inserted, routed
 and **signed off**: a full `signoff run` gave SIGNOFF PASS on the frozen RTL
 (run vbf_tile, commit 0eb5fd6, with its figures in runs/signoff.csv), and its
-views are written from the routed database. The top level is placed with
-scan and the tile's routed views, and its designed clock tree now completes
-with setup and hold met in the flow's estimate. Its detailed routing had not
-converged when this status was written, so the top has no GDS, no ECO and no
-sign-off run yet, and the whole block is not signed off. The open items are
+views are written from the routed database. The top level is routed
+with scan, its designed clock tree and the tile's routed views, with no
+router violation (run top_route, commit 923c9dc). Its first full sign-off run
+(run top_full, on the layout before the top's ECO stage, which has not been
+run) passes 18 checks, DRC and LVS among them, and fails 11. Seven of them
+could not read the layout's netlist, because the clock tree step gave 126
+cells the names of nets, and the same clash left 124 clock nets with partial
+parasitics, so the slack, slew and port-skew misses are not final
+(runs/README.rst, section 2.12). The ECO stage that renames those cells had
+not finished at this commit. The top and the whole block are therefore not
+signed off. The open items are
 listed in signoff/pending and in the table below.
 
 ## Targets
@@ -62,7 +68,10 @@ results. Figures come from the runs named, at the commit named.
 | Utilization | tile 60%, top 52% | tile 59.3% at floorplan, 68.0% routed; top 39.4% placed (missed, see signoff/pending) | targets.py on tile_route and the placed top, 923c9dc |
 | SLVT share | at most 28% | tile 0.4% routed; top 9.2% placed | targets.py on tile_route and the placed top, 923c9dc |
 | Power, whole block | none (for IR plan) | 119.7 mW at TT, estimate on synthesized netlists | make power-estimate, 7ce0263 |
-| Top setup and hold after routing, IR drop, DRC, LVS | signoff | not run, the top is not routed | |
+| Top setup and hold, routed | at least 0 | setup -19.4 ps SS (1 endpoint); hold -19.5 ps SS, -11.8 ps FF (45 endpoints); 124 clock nets partly unannotated | signoff top_full, 923c9dc |
+| Top DRC, LVS, routing | pass | DRC (141 windows), LVS and routing pass; 0 router violations | top_route and signoff top_full, 923c9dc |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack, clocks, electrical failed | signoff top_full, 923c9dc |
+| Top slew, port skew | 320 ps; 50 ps | 238 pins over at SS (worst 503 ps); 81.9 ps | signoff top_full, 923c9dc |
 
 ## Use
 
