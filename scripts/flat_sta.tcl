@@ -148,6 +148,12 @@ puts "\n==== Worst $check paths out of the tiles at $corner"
 report_checks -path_delay $side -through $tile_outputs -group_path_count 3 -endpoint_path_count 1 \
   -format full_clock_expanded -digits 1
 
+# The tile's Liberty model has no slew limit on its pins, so only the flat
+# view sees the slew that the top's wires bring to the tile's first cells
+puts "\n==== Pins over their slew limit at $corner"
+report_check_types -max_slew -violators -digits 1
+set slew_misses [sta::max_slew_violation_count]
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
@@ -159,7 +165,8 @@ set out   [format %.1f [get_property [lindex [find_timing_paths -path_delay $sid
 set figures [format "%s %s worst %s ps, total %s ps, into tiles %s ps, out of tiles %s ps, parasitics of %s" \
   $corner $check [sta::format_time $worst 1] [sta::format_time $total 1] $into $out \
   [expr {[dict size $spef] ? [join [dict keys $spef] { and }] : "neither level"}]]
-if {$worst < 0} {
+append figures ", $slew_misses pins over their slew limit"
+if {$worst < 0 || $slew_misses > 0} {
   fail $figures
 }
 if {[dict size $spef] < 2} {

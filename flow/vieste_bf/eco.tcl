@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Timing repair on the routed top
+# eco.tcl  Clock, slew and hold repair of the routed top
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -8,61 +8,498 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source $::env(ECO_SOURCE)
 set target $::env(ECO_TARGET)
 read_db $source/6_final.odb
-read_sdc $source/6_final.sdc
+
+# The committed constraints, so that the port budgets count from this
+# layout's mean clock arrival, as in sign-off
+set ::clock_tree_built 1
+read_sdc $::env(VBF_TOP_SDC)
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Sign-off's own extraction for each corner where a run left it, else the
-# flow's single extraction for both
-foreach name $::env(CORNERS) {
-  set own [expr {[info exists ::env(ECO_SPEF)] ? "$::env(ECO_SPEF)/[dict get {slow SS fast FF} $name].spef" : ""}]
-  if {$own ne "" && [file exists $own]} {
-    read_spef -corner $name $own
-  } else {
-    read_spef -corner $name $source/6_final.spef
+# Sign-off's own extraction of the routed base. The flow's single extraction
+# read 20 to 60 ps less slew on the nets over the tile pairs, so every
+# decision below is taken on these.
+foreach {corner name} {slow SS fast FF} {
+  set spef $::env(ECO_SPEF)/$name.spef
+  if {![file exists $spef]} {
+    utl::error FLW 967 "No extracted parasitics at $spef."
   }
+  read_spef -corner $corner $spef
 }
 
-proc slack_line {label} {
+proc vbf_slack_line {label} {
   utl::info FLW 960 [format "%s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
-slack_line "Before the ECO"
+vbf_slack_line "Before the ECO"
 
 # ----------------------------------------------------------------------------
-# Repair
+# Queries
 # ----------------------------------------------------------------------------
 
+proc vbf_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc vbf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc vbf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc vbf_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Clock latency of a pin at SS, midway between early and late, as the port
+# budgets count it
+proc vbf_latency {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+
+proc vbf_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Bays: the core between tile columns that holds rows
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vbf_tile"} {
+    set box [$inst getBBox]
+    lappend tiles [list [$box xMin] [$box xMax]]
+  }
+}
+set tiles [lsort -integer -index 0 $tiles]
+set core [$block getCoreArea]
+set bays {}
+set left [$core xMin]
+foreach tile $tiles {
+  if {[lindex $tile 0] - $left > 5 * $dbu} {
+    lappend bays [list $left [lindex $tile 0]]
+  }
+  set left [lindex $tile 1]
+}
+lappend bays [list $left [$core xMax]]
+
+proc vbf_bay {x} {
+  set index 0
+  set best 0
+  set distance ""
+  foreach bay $::bays {
+    lassign $bay low high
+    set gap [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+    if {$distance eq "" || $gap < $distance} {
+      set best $index
+      set distance $gap
+    }
+    incr index
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Measurements on the routed base
+# ----------------------------------------------------------------------------
+
+# Every edit below is planned from the routed timing first, because an
+# edited net loses its extracted parasitics.
+set all_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set sum 0.0
+dict for {pin corners} $all_latencies {
+  set sum [expr {$sum + [dict get $corners slow]}]
+}
+set mean [expr {$sum / [dict size $all_latencies] * 1e12}]
+
+set port_registers {}
+set inputs [get_ports {smp_* wt_* bm_tready}]
+set outputs [get_ports {smp_tready wt_ready bm_t*}]
+foreach side [list [list -from $inputs] [list -to $outputs]] {
+  foreach path [find_timing_paths {*}$side -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set port_registers [$inst getName] [$inst findITerm CLK]
+      }
+    }
+  }
+}
+
+set offsets {}
+dict for {name iterm} $port_registers {
+  dict set offsets $name [expr {[vbf_latency [vbf_pin $iterm]] - $mean}]
+}
+set values [lsort -real [dict values $offsets]]
+utl::info FLW 968 [format "Port registers: %d, %.1f to %+.1f ps from the mean of all registers (%.1f ps at SS)" \
+  [dict size $offsets] [lindex $values 0] [lindex $values end] $mean]
+
+# Clock pins over the slew limit, with a margin for the typical corner,
+# which reads about 5% less than SS
+set clock_slew_limit 55.0
+set hot_leaves {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [vbf_slew $pin] <= $clock_slew_limit} {
+    continue
+  }
+  set net [$iterm getNet]
+  dict set hot_leaves [$net getName] $net
+}
+
+# Cell pins within 10% of the Liberty's 320 ps, by net. The tile's model
+# has no slew limit on its pins.
+set slew_limit 290.0
+set hot_nets {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[[$iterm getInst] getMaster] isBlock] ||
+      [vbf_slew $pin] <= $slew_limit} {
+    continue
+  }
+  dict set hot_nets [$net getName] $net
+}
+utl::info FLW 969 "Over the margins: [dict size $hot_leaves] clock leaf nets, [dict size $hot_nets] signal nets."
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# The global router follows every edit from here, so that the changed nets
+# get guides for detailed routing
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Cells already in place stay where they are, so that only new and resized
-# cells move in legalization
 remove_fillers
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design
-repair_timing_helper
 
-# Resized cells grew in place, so they move with the new ones
+# Nets that lose or gain a pin, or change their rule, are routed again
+set changed {}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds each port register within 50 ps of the mean clock arrival
+# of all registers at every corner. The routed base reads up to 64 ps late at
+# SS on the leaves of bay 1 south, behind their two leaf delay buffers. Such
+# a leaf takes its clock from a net higher up its buffer chain, all its pins
+# together, so that the paths among them keep their timing. The level chosen
+# is the lowest that brings the leaf within 25 ps of the mean, where the
+# setup slack into the leaf keeps 10 ps beyond the gain. Hold from the leaf
+# to other registers is repaired below.
+set port_window 20.0
+set leaves {}
+dict for {name offset} $offsets {
+  if {$offset > $port_window} {
+    set net [[dict get $port_registers $name] getNet]
+    dict set leaves [$net getName] $net
+  }
+}
+
+set raised {}
+set moved 0
+set removed 0
+set refused 0
+dict for {leaf net} $leaves {
+  set high -1e9
+  set low 1e9
+  set room 1e9
+  foreach iterm [vbf_loads $net] {
+    set inst [$iterm getInst]
+    if {[dict exists $offsets [$inst getName]]} {
+      set high [expr {max($high, [dict get $offsets [$inst getName]])}]
+      set low [expr {min($low, [dict get $offsets [$inst getName]])}]
+    }
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set room [expr {min($room, [get_property [get_pins [$inst getName]/D] slack_max])}]
+    }
+  }
+  set room [expr {$room - 10.0}]
+
+  set below [vbf_latency [vbf_pin [vbf_driver $net]]]
+  set upper_net $net
+  set best ""
+  while {$best eq ""} {
+    set source [[vbf_driver $upper_net] getInst]
+    if {![string match BUF* [[$source getMaster] getName]] || [string match clock_bay* [$source getName]]} {
+      break
+    }
+    set upper_net [[$source findITerm A] getNet]
+    set upper [vbf_driver $upper_net]
+    if {$upper eq ""} {
+      break
+    }
+    set gain [expr {$below - [vbf_latency [vbf_pin $upper]]}]
+    if {$gain > $room || $low - $gain < -$port_window - 20.0} {
+      incr refused
+      break
+    }
+    if {$high - $gain <= $port_window + 5.0} {
+      set best $upper_net
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  set dead [[vbf_driver $net] getInst]
+  foreach iterm [vbf_loads $net] {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+  dict set changed [$best getName] $best
+  dict set raised $leaf $best
+
+  # The delay buffers left without a load go
+  while {![llength [vbf_loads [[$dead findITerm Y] getNet]]]} {
+    set input [[$dead findITerm A] getNet]
+    set output [[$dead findITerm Y] getNet]
+    odb::dbInst_destroy $dead
+    odb::dbNet_destroy $output
+    incr removed
+    set dead [[vbf_driver $input] getInst]
+  }
+}
+utl::info FLW 970 "Port registers: [dict size $leaves] late leaves, $moved clock pins raised, $removed delay buffers removed, $refused leaves refused for slack."
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# A leaf whose clock pins spread over 60 to 90 um of rows reads up to 88 ps
+# of slew at TT against 60. The half of its pins farther from the driver
+# moves to a copy of the driver at their centre, fed from the same net, so
+# that their latency stays close to the rest.
+set copies 0
+dict for {name net} $hot_leaves {
+  if {[dict exists $raised $name]} {
+    set net [dict get $raised $name]
+    set name [$net getName]
+  }
+  set driver [vbf_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [vbf_xy $driver] dx dy
+  set loads {}
+  foreach iterm [vbf_loads $net] {
+    lassign [vbf_xy $iterm] x y
+    lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  if {![llength $far]} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach load $far {
+    set sx [expr {$sx + [lindex $load 1]}]
+    set sy [expr {$sy + [lindex $load 2]}]
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block ${name}_split]
+  $leaf setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $leaf
+  foreach load $far {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  dict set changed $name $net
+  incr copies
+}
+utl::info FLW 971 "Clock leaves: $copies drivers copied to the far half of their pins."
+
+# ----------------------------------------------------------------------------
+# Long and wide signal nets
+# ----------------------------------------------------------------------------
+
+# M6 over a tile pair has no row beneath it for a repeater, and its routed
+# wire reads about 50 ohm and 0.5 fF a micron with the grid around it. A
+# net's pins in another bay are driven from a buffer at that bay's edge, so
+# that the wire over the tiles runs edge to edge, and that wire is routed
+# wide on M6 and M7. Pins of one bay that spread over more than 40 um of rows
+# are split into groups, each behind a buffer at its centre.
+#
+# The deck forbids M6 and M7 wires of an even multiple of the minimum width
+# (M6.W.3, M7.W.3), which the clock trunk's double width broke at its wire
+# ends. Wide wires are three tracks wide here, with the wide-wire spacing of
+# 72 nm, and the trunk takes the same widths and is routed again.
+set tech [ord::get_db_tech]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach layer {M6 M7} {
+  set rule [$trunk_rule getLayerRule [$tech findLayer $layer]]
+  $rule setWidth [expr {3 * [[$tech findLayer $layer] getWidth]}]
+  $rule setSpacing [expr {int(0.072 * $dbu)}]
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $trunk_rule} {
+    dict set changed [$net getName] $net
+  }
+}
+create_ndr -name signal_wide -width {M6 0.096 M7 0.096} -spacing {M6 0.072 M7 0.072}
+
+proc vbf_buffer {net loads cell x y} {
+  set pins [lmap iterm $loads { vbf_pin $iterm }]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell -buffer_name slew_buffer -net_name slew_net \
+    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  return [[lindex $loads 0] getNet]
+}
+
+proc vbf_split {net} {
+  set driver [vbf_driver $net]
+  lassign [vbf_xy $driver] dx dy
+  set loads {}
+  foreach iterm [vbf_loads $net] {
+    lassign [vbf_xy $iterm] x y
+    lappend loads [list $y $x $iterm]
+  }
+  set groups {}
+  set group {}
+  set low ""
+  foreach load [lsort -real -index 0 $loads] {
+    if {$low ne "" && [lindex $load 0] - $low > 40 * $::dbu} {
+      lappend groups $group
+      set group {}
+      set low ""
+    }
+    if {$low eq ""} {
+      set low [lindex $load 0]
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} {
+    return 0
+  }
+  set nearest ""
+  set best ""
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      set sx [expr {$sx + [lindex $load 1]}]
+      set sy [expr {$sy + [lindex $load 0]}]
+    }
+    set x [expr {$sx / [llength $group]}]
+    set y [expr {$sy / [llength $group]}]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $group
+    }
+    lappend centres [list $group $x $y]
+  }
+  set added 0
+  foreach centre $centres {
+    lassign $centre group x y
+    if {$group eq $nearest} {
+      continue
+    }
+    vbf_buffer $net [lmap load $group { lindex $load 2 }] BUFx6f_ASAP7_75t_L $x $y
+    incr added
+  }
+  return $added
+}
+
+set edge_buffers 0
+set group_buffers 0
+set wide 0
+dict for {name net} $hot_nets {
+  set driver [vbf_driver $net]
+  if {$driver eq "" || [llength [$net getBTerms]] || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [vbf_xy $driver] dx dy
+  set home [vbf_bay $dx]
+  set remote {}
+  foreach iterm [vbf_loads $net] {
+    lassign [vbf_xy $iterm] x y
+    set bay [vbf_bay $x]
+    if {$bay != $home} {
+      dict lappend remote $bay $iterm
+    }
+  }
+  dict for {bay loads} $remote {
+    lassign [lindex $bays $bay] low high
+    set x [expr {$dx < $low ? $low + $dbu : $high - 2 * $dbu}]
+    set y [expr {max([$core yMin] + $dbu, min([$core yMax] - $dbu, $dy))}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] &&
+        abs([lindex [vbf_xy [lindex $loads 0]] 0] - $x) < 5 * $dbu} {
+      continue
+    }
+    set branch [vbf_buffer $net $loads BUFx12f_ASAP7_75t_L $x $y]
+    incr edge_buffers
+    incr group_buffers [vbf_split $branch]
+  }
+  if {[dict size $remote]} {
+    assign_ndr -ndr signal_wide -net $name
+    dict set changed $name $net
+    incr wide
+  }
+  incr group_buffers [vbf_split $net]
+}
+utl::info FLW 972 "Signal nets: $edge_buffers buffers at bay edges, $group_buffers behind split groups, $wide nets routed wide."
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# The raised leaves launch 30 to 45 ps earlier into registers of other
+# leaves. Nets edited above have lost their extraction and are timed
+# without wire, which reads their clock pins early and their data late.
+set_dont_use $::env(DONT_USE_CELLS)
+vbf_slack_line "After the edits"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+vbf_slack_line "After hold repair"
+
+# ----------------------------------------------------------------------------
+# Legalization and routing
+# ----------------------------------------------------------------------------
+
+# Cells already in place stay where they are, so that only new cells move
+# in legalization
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -73,7 +510,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets of every cell that is new, resized or moved lose their wires
+# Nets of every new or moved cell, and every net that gained or lost a pin,
+# lose their wires
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -87,6 +525,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $changed {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -106,9 +547,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_ite
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-slack_line "After the ECO, before extraction"
 
 file mkdir $target
 write_db $target/6_1_fill.odb

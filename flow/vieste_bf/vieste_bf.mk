@@ -170,10 +170,15 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
 # so that the routed base stays as the flow left it
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vieste_bf/eco
 
+# The ECO plans its edits on sign-off's own extraction of the routed base
+TOP_ECO_EXTRACTION := build/signoff/eco_base
+
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sum
 	mkdir -p $(TOP_ECO_RESULTS)
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=base --only parasitics --out $(TOP_ECO_EXTRACTION)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_TARGET=$(abspath $(TOP_ECO_RESULTS))
+	  ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) \
+	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))/parasitics
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/chains.tcl) \
 	  RUN_LOG_NAME_STEM=chains TOP_STAGE=6_final

@@ -38,8 +38,9 @@ simulation, LVS, routing, power (105.3 mW) and IR drop (1.90% on each rail
 against the top's 2.5%). It misses hold by 2.9 ps on three input paths at SS,
 port-register skew (64.4 ps against 50), clock slew at TT (87.9 ps against
 60 on 20 pins) and slew on 15 pins at SS, as runs/README.rst, section 2.16,
-records. Setup is met at every corner (+17.1 ps at SS). DRC last passed on
-the layout of the earlier route (run top_full). The top and the whole block
+records. Setup is met at every corner (+17.1 ps at SS). DRC on this layout (run
+top_v5_drc) finds 4 markers of M6.W.3 at the ends of the clock trunk's
+double-width wires, which the deck forbids. The top and the whole block
 are therefore not signed off, and the open items are listed in
 signoff/pending and in the table below.
 
@@ -75,8 +76,8 @@ results. Figures come from the runs named, at the commit named.
 | Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | 15 pins over at SS (worst 575 ps); 64.4 ps; 87.9 ps at TT (20 pins) | signoff top_v5, 16bd033 |
 | Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.3 mW at TT | signoff top_v5, 16bd033 |
 | Top sign-off | SIGNOFF PASS | not signed off: top_v5 (DRC, bench, coverage and mutants left out) failed slack, clocks and electrical | signoff top_v5, 16bd033 |
-| Top DRC, LVS, routing | pass | DRC (141 windows) on the layout of top_route; LVS and routing pass on top_v5; 0 router violations | signoff top_full (923c9dc) and top_v5 (16bd033) |
-| Flat timing, both levels | at least 0 | setup +0.6 ps SS, hold +1.2 ps FF | make flat-sta on top_v5, 16bd033 |
+| Top DRC, LVS, routing | pass | DRC fails on top_v5 (4 markers of M6.W.3 in 141 windows); LVS and routing pass; 0 router violations | signoff top_v5_drc and top_v5, 16bd033 |
+| Flat timing, both levels | slack at least 0; slew 320 ps | setup +0.6 ps SS, hold +1.2 ps FF; 506 pins over the slew limit at SS, 491 inside the tiles (missed, see signoff/pending) | make flat-sta on top_v5, 16bd033 |
 | Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on top_v5, 16bd033 |
 
 ## Use
