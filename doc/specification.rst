@@ -627,9 +627,12 @@ carry power only.
 8.4 Clock distribution
 ----------------------
 
-The core clock enters at the south centre. A designed trunk on M6 and M7, with
-double-width and double-spacing wires, runs from the centre bay to the five
-bays. Each bay drives its tiles' clock pins and a local tree. The top's tree
+The core clock enters at the south centre. A designed trunk on M6 and M7 runs
+from the centre bay to the five bays. Its wires are three tracks wide with the
+wide-wire spacing of 72 nm, because the deck forbids M6 and M7 wires whose
+width is an even multiple of the minimum (M6.W.3, M7.W.3). The clock step
+builds them at double width, and the ECO of section 8.6 widens them. Each bay
+drives its tiles' clock pins and a local tree. The top's tree
 balances against the tile's insertion delay from the tile's Liberty.
 ``cfg_clk`` has a small tree at the west end.
 
@@ -675,6 +678,38 @@ the 84 um SRAMs. The top's cells fill it to 39.4% once placed, against the plann
 Reaching 52% would need the centre column narrowed to about 10 um, which
 would push the feeder and the gather into the far strips. The outline is kept,
 and the miss is listed with the sign-off's open items.
+
+8.6 ECO on the routed top
+-------------------------
+
+The routed top is repaired by a scripted ECO, planned on the sign-off
+command's own extraction of the routed database. Every edit is chosen from
+the extracted timing before the first one is made, because an edited net
+loses its extraction. The steps are listed in the following table.
+
+================ ============================================================
+Step             Edit
+================ ============================================================
+Port registers   A clock leaf whose port registers arrive more than 20 ps
+                 after the mean arrival of all registers at SS takes its
+                 clock from the lowest net up its buffer chain that brings
+                 them within 25 ps of it, with all its pins, where the setup
+                 slack into the leaf allows. Buffers left without a load are
+                 removed.
+Clock leaves     A leaf with a clock pin over 55 ps of slew at SS gets a copy
+                 of its driver, fed from the same net, for the half of its
+                 pins farther from the driver.
+Long nets        A net with a cell pin over 290 ps of slew at SS gets a
+                 buffer at the near edge of each other bay that it reaches,
+                 so that its wire over the tiles runs edge to edge, three
+                 tracks wide on M6 and M7. Pins of one bay more than 40 um
+                 apart are split into groups behind buffers.
+Hold             Hold repair with the flow's 5 ps margin, mostly for paths
+                 out of the raised leaves.
+================ ============================================================
+
+Only the new cells move in legalization. The changed nets are routed again
+from an incremental global route, and the whole top is detail-routed.
 
 9 Power grid and IR drop
 ========================

@@ -19,9 +19,8 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Sign-off's own extraction of the routed base. The flow's single extraction
-# read 20 to 60 ps less slew on the nets over the tile pairs, so every
-# decision below is taken on these.
+# Sign-off's own extraction of the routed base, so that every decision below
+# is taken on the parasitics that sign-off reads
 foreach {corner name} {slow SS fast FF} {
   set spef $::env(ECO_SPEF)/$name.spef
   if {![file exists $spef]} {
@@ -250,11 +249,11 @@ dict for {leaf net} $leaves {
   set upper_net $net
   set best ""
   while {$best eq ""} {
-    set source [[vbf_driver $upper_net] getInst]
-    if {![string match BUF* [[$source getMaster] getName]] || [string match clock_bay* [$source getName]]} {
+    set buffer [[vbf_driver $upper_net] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [string match clock_bay* [$buffer getName]]} {
       break
     }
-    set upper_net [[$source findITerm A] getNet]
+    set upper_net [[$buffer findITerm A] getNet]
     set upper [vbf_driver $upper_net]
     if {$upper eq ""} {
       break
@@ -511,7 +510,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Nets of every new or moved cell, and every net that gained or lost a pin,
-# lose their wires
+# are routed again globally
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -529,15 +528,19 @@ foreach inst [$block getInsts] {
 dict for {name net} $changed {
   dict set touched $name $net
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 utl::info FLW 961 "ECO: [dict size $touched] nets to route again."
 
 global_route -end_incremental
+
+# Detailed routing over the old wires stopped 26 minutes in with DRT-1231 on
+# the scan enable pin of a flop that no edit had touched or neighboured. All
+# signal wires go, and the router starts from the guides.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ----------------------------------------------------------------------------

@@ -127,7 +127,7 @@ $(TOP_STAMPS)/route.sum: $(TOP_FLOW)/route.mk $(TOP_FLOW)/route.tcl FORCE
 $(TOP_STAMPS)/final.sum: $(TOP_TILE_VIEWS)/vbf_tile.gds FORCE
 	$(content_sum)
 
-$(TOP_STAMPS)/eco.sum: $(TOP_FLOW)/eco.tcl FORCE
+$(TOP_STAMPS)/eco.sum: $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_swap.tcl FORCE
 	$(content_sum)
 
 # ----------------------------------------------------------------------------
@@ -170,7 +170,8 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
 # so that the routed base stays as the flow left it
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vieste_bf/eco
 
-# The ECO plans its edits on sign-off's own extraction of the routed base
+# The ECO plans its edits on sign-off's own extraction of the routed base,
+# and its threshold-voltage swaps on that of its own routed result
 TOP_ECO_EXTRACTION := build/signoff/eco_base
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sum
@@ -179,6 +180,10 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) \
 	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))/parasitics
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_routed
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_swap.tcl) RUN_LOG_NAME_STEM=eco_swap \
+	  ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_routed/parasitics
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/chains.tcl) \
 	  RUN_LOG_NAME_STEM=chains TOP_STAGE=6_final
