@@ -38,6 +38,11 @@ top_renamed               923c9dc  signoff      -10.7     -10.7     met       0 
 top_cts2                  188879b  clock tree   -4.2      n/a       +2.2      n/a        n/a     n/a (9)
 top_grt2                  188879b  global route n/a       n/a       n/a       2 (13)     n/a     n/a
 top_v5                    16bd033  signoff      +17.1     0         -2.9      2 (13)     0 (14)  4,129
+top_v5_drc                16bd033  DRC          n/a       n/a       n/a       n/a        4 (15)  n/a
+top_eco1                  26d0bc8  ECO          n/a       n/a       n/a       n/a        n/a     n/a (16)
+top_eco                   7738a3d  signoff      +15.0     0         -0.04     n/a        0 (17)  4,150
+top_eco_swap              7738a3d  signoff      +15.0     0         +2.0      n/a        0 (17)  4,150
+top_eco_check             7738a3d  signoff      +15.0     0         +2.0      n/a        n/a     n/a (18)
 ========================= ======== ============ ========= ========= ========= ========== ======= ===========
 
 (1) RTL before the tile trees were recoded; not committed as such.
@@ -76,6 +81,17 @@ after 5 and 10 rounds, so the grid is not the cause.
 started from the global route of top_grt2. Slack from the sign-off run
 top_v5: setup at SS, hold at SS (met at TT and FF). DRC was left out of
 that run.
+(15) Sign-off DRC on the layout of top_v5: 4 markers of M6.W.3 in 141 of
+the die's 702 windows (section 2.17).
+(16) The ECO's first run stopped in detailed routing on DRT-1231 (section
+2.17).
+(17) Router violations after the ECO's detailed routing. Slack from the
+sign-off runs: setup at SS, hold at FF; area is sign-off's cell area of the
+whole top. Run top_eco_swap is the same layout after the SLVT swaps, with
+no new wire.
+(18) The layout of top_eco_swap with the slack, clocks and electrical
+checks only, after the pending row of the hold miss was removed: slack
+passes.
 
 2 Records
 =========
@@ -614,3 +630,90 @@ in half it failed, as it must.
 The scan shift simulation (make scan-sim) passed on the routed netlists: the
 tile's four chains, and the top's 37 chains with the tile's netlist in every
 tile instance.
+
+2.17 ECO on the routed top
+--------------------------
+
+Sign-off DRC on the layout of top_v5 (run top_v5_drc, 16bd033) found 4
+markers in its 141 windows, all at the ends of the clock trunk's
+double-width M6 wires near u_weight_ram1. The deck forbids M6 and M7 wires
+whose width is an even multiple of the minimum.
+
+::
+
+    fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (125.07, 98.64) in vieste_bf, ...
+
+The ECO stage (specification, section 8.6) was written to plan every edit
+on sign-off's extraction of the routed base. On that extraction the 392 port
+registers lay between -11.5 and +64.4 ps of the mean arrival of all
+registers (472.2 ps at SS), which is sign-off's figure. All 66 late ones sat
+on the eight leaves of bay 1 south, each behind two BUFx2 leaf delay
+buffers. Raising each leaf by one buffer took 30 to 44 ps off.
+
+::
+
+    [INFO FLW-0970] Port registers: 8 late leaves, 86 clock pins raised, 8 delay buffers removed, 0 leaves refused for slack.
+    [INFO FLW-0971] Clock leaves: 9 drivers copied to the far half of their pins.
+    [INFO FLW-0972] Signal nets: 21 buffers at bay edges, 3 behind split groups, 25 nets routed wide.
+    [INFO RSZ-0046] Found 158 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 187 hold buffers.
+
+Global routing kept the wide rule on 16 of the 25 nets over the tile pairs
+and dropped it on 9 for congestion (GRT-0273). The first run (top_eco1,
+26d0bc8) routed over the old wires and stopped 26 minutes into detailed
+routing on a pin that no edit had touched or neighboured.
+
+::
+
+    [ERROR DRT-1231] Pin u_gather.beam_data\[190\]$_DFF_P_/SE does not have access point
+
+The ECO now removes every signal wire and routes from the guides. With the
+trunk three tracks wide as well, detailed routing ended with no violation in
+1 hour 36 minutes on 14 threads (run top_eco, 7738a3d). Its sign-off left
+hold at FF -0.04 ps on one scan path, clock slew 62.3 ps at TT on 5 pins and
+slew on 4 pins at SS. The swap stage then put 12 drivers on their SLVT
+twins, without new wires: 6 drivers of slow leaves and long nets and 6 leaf
+drivers of hold endpoints (run top_eco_swap). The following table compares
+the three layouts.
+
+=============================== =================== =================== ===================
+Check                           top_v5              top_eco             top_eco_swap
+=============================== =================== =================== ===================
+setup, SS                       +17.1 ps            +15.0 ps            +15.0 ps
+hold, SS / FF                   -2.9 ps / +1.2 ps   +7.6 ps / -0.04 ps  +11.8 ps / +2.0 ps
+port skew, SS                   64.4 ps             46.9 ps             46.9 ps
+clock slew, TT                  87.9 ps, 20 pins    62.3 ps, 5 pins     61.4 ps, 5 pins
+slew, SS                        15 pins, 575 ps     4 pins, 374 ps      2 pins, 344 ps
+DRC                             4 markers           pass                pass
+IR drop, VDD / VSS              1.90% / 1.90%       1.90% / 1.90%       1.90% / 1.90%
+power, TT                       105.3 mW            105.3 mW            105.3 mW
+=============================== =================== =================== ===================
+
+Run top_eco_swap was the full sign-off run with --record. Its slack check
+failed only on the pending row of the hold miss, which no longer failed, and
+passed once the row was removed (run top_eco_check):
+
+::
+
+    fail pending/*: nothing fails under the pending row vieste_bf:slack: remove the row
+    fail slew/func/TT: 61.379 ps (at most 60), u_gather.g_entry[2].g_field[1].data[30]$_DFF_P_/CLK; 5 of 5525 pins over
+    fail slew/func/SS: 2 pins over; worst slew_buffer13795/A 0.3439 ns (at most 0.32), place6936/A 0.3341 ns (at most 0.32)
+
+The two slew misses are the far ends of wires over a tile pair. Such a wire
+runs about three times the distance between its pins, much of it on M3 to
+M5 in the bays (bc_data[147]: 86 um of M6 over the tiles, 83 um of M5 and
+66 um of M3). The clock leaf of u_gather.g_entry[2].g_field[1] spreads its
+pins over the bay 3 rows, and an SLVT driver took 0.9 ps off it.
+
+Flat timing (make flat-sta) now also counts pins over their slew limit. On
+top_v5 it failed with 506 pins, 491 of them the tiles' first cells on the
+broadcast and scan inputs, up to 2.1 ns at SS: one inverter in bay 3 drives
+a broadcast bit to four tiles over 222 um, and a BUFx16f at the west edge
+drives the scan input of u_tile7. The tile's Liberty model has no slew limit
+on its pins, so the top's sign-off does not see them. On the ECO's layout
+flat timing reads 489 pins over, setup -2.0 ps at SS on u_tile0/beam_valid to
+the gather's beam clock gate, where sign-off reads +15.0 ps with the tile's
+model, and hold +2.0 ps at FF. A fix needs repeaters at every bay edge that
+the broadcast and scan nets pass, and a route that keeps them on M6 over
+the tiles, in the placement stage of the flow. The scan shift simulation
+passed on the ECO's netlist.
