@@ -699,17 +699,39 @@ Port registers   A clock leaf whose port registers arrive more than 20 ps
 Clock leaves     A leaf with a clock pin over 55 ps of slew at SS gets a copy
                  of its driver, fed from the same net, for the half of its
                  pins farther from the driver.
-Long nets        A net with a cell pin over 290 ps of slew at SS gets a
-                 buffer at the near edge of each other bay that it reaches,
-                 so that its wire over the tiles runs edge to edge, three
-                 tracks wide on M6 and M7. Pins of one bay more than 40 um
-                 apart are split into groups behind buffers.
+Long nets        A net with a cell pin over 290 ps of slew at SS, or a tile
+                 input pin over 240 ps, is repeated bay by bay: a repeater
+                 at the far edge of each bay on the way drives the wire over
+                 the next tile pair, and one at the near edge of each bay
+                 beyond drives that bay's pins and its far-edge repeater, so
+                 that no stage runs more than one tile pair or one bay. Each
+                 repeater goes to the nearest row, since the bays beside the
+                 SRAMs have rows only in bay 0's west strip and bay 3's
+                 middle. Pins of one bay more than 40 um apart are split
+                 into groups behind buffers. A driver whose pins all lie in
+                 its own bay is sized up a step.
 Hold             Hold repair with the flow's 5 ps margin, mostly for paths
                  out of the raised leaves.
 ================ ============================================================
 
-Only the new cells move in legalization. The changed nets are routed again
+Only the new and resized cells move in legalization. The changed nets are routed again
 from an incremental global route, and the whole top is detail-routed.
+
+The tile's timing model carries no slew limit on its input pins, and a tile
+input reaches its first cell over up to 39 um of the tile's own wire, where
+the cell's 320 ps applies. The top therefore holds every tile input pin to
+240 ps at SS. The flat timing of both levels is the check of the pins inside
+the tiles.
+
+A threshold-voltage step follows each round and swaps cells to their SLVT
+twins, without new wire, on the extraction of the round's routed result:
+drivers of clock pins over 60 ps and of cell pins over 310 ps at SS, leaf
+drivers of registers under 2 ps of hold slack where setup allows, and every
+top cell on a path out of a tile with under 20 ps of setup slack at SS. The
+tile's timing model takes its clock pin without slew, while the top's tree
+brings it 51 to 158 ps at SS on the first ECO's layout, so that flat timing
+read u_tile0's outputs 15 ps later than the model. The ECO script runs a second round on the
+swapped layout, planned on the extraction of that layout.
 
 9 Power grid and IR drop
 ========================

@@ -111,7 +111,10 @@ endef
 # ============================================================================
 
 # Every tile instance takes the tile's own parasitics. FLAT_NO_SPEF=1 lets a
-# development run go without them, and never passes.
+# development run go without them, and never passes. %CORNER% in
+# FLAT_TOP_SPEF or FLAT_TILE_SPEF stands for SS or FF, so that each session
+# reads sign-off's extraction of its own corner, such as
+# FLAT_TOP_SPEF=build/signoff/RUN/parasitics/%CORNER%.spef.
 FLAT_WORK      := $(CHECK_WORK)/flat
 FLAT_SDC       ?= constraints/vieste_bf_func.sdc
 FLAT_TILE_SPEF ?= $(CHECK_TILE_RESULTS)/$(CHECK_TILE_STAGE).spef

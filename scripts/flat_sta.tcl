@@ -32,8 +32,13 @@ foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLA
 set development [expr {[info exists ::env(FLAT_NO_SPEF)] && $::env(FLAT_NO_SPEF) eq "1"}]
 set spef [dict create]
 foreach {level name} {top FLAT_TOP_SPEF tile FLAT_TILE_SPEF} {
-  if {[info exists ::env($name)] && [file exists $::env($name)]} {
-    dict set spef $level $::env($name)
+  # %CORNER% in a path names one extraction a corner, such as sign-off's
+  set path ""
+  if {[info exists ::env($name)]} {
+    set path [string map [list %CORNER% $::env(FLAT_CORNER)] $::env($name)]
+  }
+  if {$path ne "" && [file exists $path]} {
+    dict set spef $level $path
   } elseif {$development} {
     puts "WARNING flat-sta: no parasitics of the $level, a development run only"
   } else {
@@ -84,6 +89,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+dict for {level path} $spef {
+  puts "Parasitics of the $level: $path"
+}
 if {[dict exists $spef top]} {
   read_spef [dict get $spef top]
 }

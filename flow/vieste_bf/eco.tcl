@@ -184,7 +184,30 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
   }
   dict set hot_nets [$net getName] $net
 }
-utl::info FLW 969 "Over the margins: [dict size $hot_leaves] clock leaf nets, [dict size $hot_nets] signal nets."
+
+# Tile input pins over 240 ps at SS, by net. The tile's model carries no
+# slew limit, but each input reaches its first cell inside the tile over up
+# to 39 um of the tile's own wire, where the cell's 320 ps applies. The
+# routed top read up to 2.1 ns there in flat timing, on the broadcast bus
+# that one inverter carries over two tile pairs and on the scan inputs that
+# run from the west edge to the far tiles.
+set tile_pin_limit 240.0
+set hot_tile_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [vbf_slew [vbf_pin $iterm]] <= $tile_pin_limit} {
+      continue
+    }
+    dict set hot_nets [$net getName] $net
+    incr hot_tile_pins
+  }
+}
+utl::info FLW 969 "Over the margins: [dict size $hot_leaves] clock leaf nets, [dict size $hot_nets] signal nets, $hot_tile_pins of them tile input pins."
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -330,10 +353,16 @@ dict for {name net} $hot_leaves {
     set sx [expr {$sx + [lindex $load 1]}]
     set sy [expr {$sy + [lindex $load 2]}]
   }
-  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  # A second round may split a copy again: each name is taken once
+  set suffix _split
+  for {set round 2} {[$block findInst [$inst getName]$suffix] ne "NULL" ||
+                     [$block findNet ${name}$suffix] ne "NULL"} {incr round} {
+    set suffix _split$round
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
   $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
   $copy setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block ${name}_split]
+  set leaf [odb::dbNet_create $block ${name}$suffix]
   $leaf setSigType CLOCK
   [$copy findITerm A] connect [[$inst findITerm A] getNet]
   [$copy findITerm Y] connect $leaf
@@ -348,20 +377,18 @@ dict for {name net} $hot_leaves {
 utl::info FLW 971 "Clock leaves: $copies drivers copied to the far half of their pins."
 
 # ----------------------------------------------------------------------------
-# Long and wide signal nets
+# Long signal nets
 # ----------------------------------------------------------------------------
 
 # M6 over a tile pair has no row beneath it for a repeater, and its routed
-# wire reads about 50 ohm and 0.5 fF a micron with the grid around it. A
-# net's pins in another bay are driven from a buffer at that bay's edge, so
-# that the wire over the tiles runs edge to edge, and that wire is routed
-# wide on M6 and M7. Pins of one bay that spread over more than 40 um of rows
-# are split into groups, each behind a buffer at its centre.
+# wire reads about 50 ohm and 0.5 fF a micron with the grid around it. Pins
+# of one bay that spread over more than 40 um of rows are split into groups,
+# each behind a buffer at its centre.
 #
 # The deck forbids M6 and M7 wires of an even multiple of the minimum width
 # (M6.W.3, M7.W.3), which the clock trunk's double width broke at its wire
-# ends. Wide wires are three tracks wide here, with the wide-wire spacing of
-# 72 nm, and the trunk takes the same widths and is routed again.
+# ends. The trunk is three tracks wide here, with the wide-wire spacing of
+# 72 nm, and is routed again.
 set tech [ord::get_db_tech]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach layer {M6 M7} {
@@ -374,9 +401,34 @@ foreach net [$block getNets] {
     dict set changed [$net getName] $net
   }
 }
-create_ndr -name signal_wide -width {M6 0.096 M7 0.096} -spacing {M6 0.072 M7 0.072}
+
+# Rows exist only in the bays, and beside the SRAMs only in bay 0's west
+# strip and bay 3's middle: a repeater meant for the SRAM band sat up to
+# 240 um from its place after legalization. Each new buffer goes to the
+# nearest point of a row instead.
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] >= 4 * $dbu} {
+    lappend row_segments [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+}
+
+proc vbf_snap {x y} {
+  set best ""
+  foreach segment $::row_segments {
+    lassign $segment low high row_y
+    set sx [expr {min(max($x, $low + $::dbu / 2), $high - 3 * $::dbu / 2)}]
+    set distance [expr {abs($sx - $x) + abs($row_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $sx $row_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
 
 proc vbf_buffer {net loads cell x y} {
+  lassign [vbf_snap $x $y] x y
   set pins [lmap iterm $loads { vbf_pin $iterm }]
   insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell -buffer_name slew_buffer -net_name slew_net \
     -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
@@ -439,12 +491,49 @@ proc vbf_split {net} {
   return $added
 }
 
-set edge_buffers 0
+# A net whose pins lie in other bays is repeated bay by bay. A repeater at
+# the far edge of each bay on the way drives the wire over the next tile
+# pair, and one at the near edge of each bay beyond drives that bay's pins
+# and its far-edge repeater, so that no stage runs more than one tile pair
+# or one bay, about 88 um. The stages keep the default width: M6 over the
+# tile pairs ends near full, and global routing stopped on a wide rule for
+# 551 nets (GRT-0229). A driver whose pins all lie in its own bay, and that
+# no group split relieves, is sized up a step.
+set upsizes {
+  INVx4_ASAP7_75t_L INVx6_ASAP7_75t_L INVx6_ASAP7_75t_L INVx8_ASAP7_75t_L INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L
+  INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L
+  INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL
+  INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
+proc vbf_upsize {inst} {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $::upsizes $name]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster [dict get $::upsizes $name]]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# A repeater that drives the given loads, and the instance it became
+proc vbf_repeater {net loads x y} {
+  set branch [vbf_buffer $net $loads BUFx12f_ASAP7_75t_L $x $y]
+  return [[vbf_driver $branch] getInst]
+}
+
+set repeaters 0
 set group_buffers 0
-set wide 0
+set upsized 0
 dict for {name net} $hot_nets {
   set driver [vbf_driver $net]
-  if {$driver eq "" || [llength [$net getBTerms]] || [[[$driver getInst] getMaster] isBlock]} {
+  if {$driver eq "" || [llength [$net getBTerms]]} {
     continue
   }
   lassign [vbf_xy $driver] dx dy
@@ -457,26 +546,68 @@ dict for {name net} $hot_nets {
       dict lappend remote $bay $iterm
     }
   }
-  dict for {bay loads} $remote {
-    lassign [lindex $bays $bay] low high
-    set x [expr {$dx < $low ? $low + $dbu : $high - 2 * $dbu}]
-    set y [expr {max([$core yMin] + $dbu, min([$core yMax] - $dbu, $dy))}]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] &&
-        abs([lindex [vbf_xy [lindex $loads 0]] 0] - $x) < 5 * $dbu} {
+  set acted 0
+  foreach step {-1 1} {
+    # The bays on this side, out to the farthest that holds a pin
+    set far ""
+    set sy 0
+    set count 0
+    dict for {bay loads} $remote {
+      if {($bay - $home) * $step > 0} {
+        if {$far eq "" || ($bay - $far) * $step > 0} {
+          set far $bay
+        }
+        foreach iterm $loads {
+          set sy [expr {$sy + [lindex [vbf_xy $iterm] 1]}]
+          incr count
+        }
+      }
+    }
+    if {$far eq ""} {
       continue
     }
-    set branch [vbf_buffer $net $loads BUFx12f_ASAP7_75t_L $x $y]
-    incr edge_buffers
-    incr group_buffers [vbf_split $branch]
+    # Every repeater of a side sits at the mean height of its pins
+    set y [expr {max([$core yMin] + $dbu, min([$core yMax] - $dbu, $sy / $count))}]
+    # Built from the far end: near-edge and far-edge repeaters of each bay
+    set next ""
+    for {set bay $far} {($bay - $home) * $step > 0} {incr bay [expr {-$step}]} {
+      lassign [lindex $bays $bay] low high
+      if {$next ne ""} {
+        set x [expr {$step > 0 ? $high - 2 * $dbu : $low + $dbu}]
+        set next [vbf_repeater $net [list [$next findITerm A]] $x $y]
+        incr repeaters
+      }
+      set loads {}
+      if {[dict exists $remote $bay]} {
+        set loads [dict get $remote $bay]
+      }
+      if {$next ne ""} {
+        lappend loads [$next findITerm A]
+      }
+      set x [expr {$step > 0 ? $low + $dbu : $high - 2 * $dbu}]
+      set next [vbf_repeater $net $loads $x $y]
+      incr repeaters
+      incr group_buffers [vbf_split [[$next findITerm Y] getNet]]
+    }
+    # The home bay's far-edge repeater, unless the driver stands at that edge
+    lassign [lindex $bays $home] low high
+    set x [expr {$step > 0 ? $high - 2 * $dbu : $low + $dbu}]
+    if {abs($dx - $x) > 5 * $dbu} {
+      vbf_repeater $net [list [$next findITerm A]] $x $y
+      incr repeaters
+    }
+    set acted 1
   }
-  if {[dict size $remote]} {
-    assign_ndr -ndr signal_wide -net $name
+  if {$acted} {
     dict set changed $name $net
-    incr wide
   }
-  incr group_buffers [vbf_split $net]
+  set split [vbf_split $net]
+  incr group_buffers $split
+  if {!$acted && !$split && ![[[$driver getInst] getMaster] isBlock]} {
+    incr upsized [vbf_upsize [$driver getInst]]
+  }
 }
-utl::info FLW 972 "Signal nets: $edge_buffers buffers at bay edges, $group_buffers behind split groups, $wide nets routed wide."
+utl::info FLW 972 "Signal nets: $repeaters repeaters at bay edges, $group_buffers behind split groups, $upsized drivers sized up."
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -494,10 +625,12 @@ vbf_slack_line "After hold repair"
 # Legalization and routing
 # ----------------------------------------------------------------------------
 
-# Cells already in place stay where they are, so that only new cells move
-# in legalization
+# Cells already in place stay where they are, so that only new and resized
+# cells move in legalization
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -554,4 +687,6 @@ check_placement -verbose
 file mkdir $target
 write_db $target/6_1_fill.odb
 write_sdc -no_timestamp $target/6_1_fill.sdc
-file copy -force $source/5_route.sdc $target/5_route.sdc
+if {[file normalize $source] ne [file normalize $target]} {
+  file copy -force $source/5_route.sdc $target/5_route.sdc
+}

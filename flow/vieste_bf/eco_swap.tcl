@@ -108,11 +108,52 @@ foreach end $ends {
 }
 
 # ----------------------------------------------------------------------------
+# Setup out of the tiles
+# ----------------------------------------------------------------------------
+
+# The tile's timing model takes its clock pin without slew, while the top's
+# tree brought it 51 to 158 ps at SS on the first ECO's layout. Flat timing
+# of both levels read the tile output u_tile0/beam_valid 15 ps later than
+# the model, and its path 17 ps worse. Every LVT cell of the top on a path out of a tile with under 20 ps
+# of setup slack at SS is swapped to SLVT. The endpoints are read first,
+# and each path again on its own.
+set tile_outputs [get_pins -of_objects [get_cells u_tile*] -filter "direction == output"]
+set setup_ends [lmap path [find_timing_paths -through $tile_outputs -path_delay max -group_path_count 1000 \
+                             -endpoint_path_count 1 -slack_max 20.0] {
+  get_full_name [get_property $path endpoint]
+}]
+# Every other path with negative setup slack at SS gets the same: after the
+# second ECO round, one broadcast repeater's input wire read 380 ps.
+set late_ends [lmap path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                            -slack_max 0.0] {
+  get_full_name [get_property $path endpoint]
+}]
+set setup_cells {}
+foreach end $late_ends {
+  set path [lindex [find_timing_paths -to [get_pins $end] -path_delay max] 0]
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      dict set setup_cells [$iterm getInst] setup
+    }
+  }
+}
+foreach end $setup_ends {
+  set path [lindex [find_timing_paths -to [get_pins $end] -through $tile_outputs -path_delay max] 0]
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      dict set setup_cells [$iterm getInst] setup
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------------
 
 set swapped 0
-dict for {inst kind} [dict merge $drivers $hold_leaves] {
+dict for {inst kind} [dict merge $drivers $hold_leaves $setup_cells] {
   if {$inst eq ""} {
     continue
   }
@@ -122,7 +163,7 @@ dict for {inst kind} [dict merge $drivers $hold_leaves] {
     incr swapped
   }
 }
-utl::info FLW 974 "[dict size $drivers] drivers over the slew margins and [dict size $hold_leaves] leaf drivers of hold endpoints, $swapped swapped to SLVT."
+utl::info FLW 974 "[dict size $drivers] drivers over the slew margins, [dict size $hold_leaves] leaf drivers of hold endpoints and [dict size $setup_cells] cells on [llength $setup_ends] paths out of the tiles and [llength $late_ends] late paths, $swapped swapped to SLVT."
 vbf_slack_line "After the swaps"
 
 write_db $folder/6_1_fill.odb

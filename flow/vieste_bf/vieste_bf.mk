@@ -171,7 +171,10 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vieste_bf/eco
 
 # The ECO plans its edits on sign-off's own extraction of the routed base,
-# and its threshold-voltage swaps on that of its own routed result
+# and its threshold-voltage swaps on that of its own routed result. A second
+# round of the same script then works on the swapped layout, with its own
+# extraction, on what the first round's routing left over its margins, and
+# the swaps run once more on the extraction of that result.
 TOP_ECO_EXTRACTION := build/signoff/eco_base
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sum
@@ -184,6 +187,15 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sum
 	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_routed
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_swap.tcl) RUN_LOG_NAME_STEM=eco_swap \
 	  ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_routed/parasitics
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_swapped
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco_round2 \
+	  ECO_SOURCE=$(abspath $(TOP_ECO_RESULTS)) ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) \
+	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_swapped/parasitics
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_round2
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_swap.tcl) RUN_LOG_NAME_STEM=eco_swap2 \
+	  ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_round2/parasitics
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/chains.tcl) \
 	  RUN_LOG_NAME_STEM=chains TOP_STAGE=6_final
