@@ -727,7 +727,8 @@ A threshold-voltage step follows each round and swaps cells to their SLVT
 twins, without new wire, on the extraction of the round's routed result:
 drivers of clock pins over 60 ps and of cell pins over 310 ps at SS, leaf
 drivers of registers under 2 ps of hold slack where setup allows, and every
-top cell on a path out of a tile with under 20 ps of setup slack at SS. The
+top cell on a path out of a tile with under 20 ps of setup slack at SS or on
+any path with negative setup slack. The
 tile's timing model takes its clock pin without slew, while the top's tree
 brings it 51 to 158 ps at SS on the first ECO's layout, so that flat timing
 read u_tile0's outputs 15 ps later than the model. The ECO script runs a second round on the

@@ -43,6 +43,9 @@ top_eco1                  26d0bc8  ECO          n/a       n/a       n/a       n/
 top_eco                   7738a3d  signoff      +15.0     0         -0.04     n/a        0 (17)  4,150
 top_eco_swap              7738a3d  signoff      +15.0     0         +2.0      n/a        0 (17)  4,150
 top_eco_check             7738a3d  signoff      +15.0     0         +2.0      n/a        n/a     n/a (18)
+top_eco3                  354bb1c  signoff      -1.6      -1.6      n/a       n/a        0 (19)  n/a
+top_eco4                  354bb1c  signoff      +16.8     0         +3.7      n/a        0 (19)  4,402
+top_eco4_check            354bb1c  signoff      +16.8     0         +3.7      n/a        n/a     n/a (20)
 ========================= ======== ============ ========= ========= ========= ========== ======= ===========
 
 (1) RTL before the tile trees were recoded; not committed as such.
@@ -92,6 +95,12 @@ no new wire.
 (18) The layout of top_eco_swap with the slack, clocks and electrical
 checks only, after the pending row of the hold miss was removed: slack
 passes.
+(19) The ECO's second round on the layout of top_eco_swap (section 2.18).
+Run top_eco3 was stopped before its DRC, once the swaps of run top_eco4
+had taken its one setup miss away. Run top_eco4 is the full sign-off run
+with --record; slack from it: setup at SS, hold at FF.
+(20) The layout of top_eco4 with the slack, clocks and electrical checks
+only, after the pending row of the clock misses was removed.
 
 2 Records
 =========
@@ -717,3 +726,94 @@ model, and hold +2.0 ps at FF. A fix needs repeaters at every bay edge that
 the broadcast and scan nets pass, and a route that keeps them on M6 over
 the tiles, in the placement stage of the flow. The scan shift simulation
 passed on the ECO's netlist.
+
+2.18 Second ECO round on the routed top
+---------------------------------------
+
+The tiles' input pins had no slew limit in the top's sign-off, and the
+second round of the ECO (specification, section 8.6) was written to hold
+them to 240 ps at SS. On sign-off's extraction of the layout of
+top_eco_swap, 676 tile input pins on 277 nets were over that figure, up to
+2.09 ns on u_tile7's scan input, which a buffer at the west edge drove over
+500 um. The broadcast bits of the west tiles ran from one inverter in bay 3
+to u_tile0 over 222 um (1.36 ns at its pin).
+
+The first form of the step put a repeater mid-bay and routed every stage
+three tracks wide. Global routing stopped on it at once:
+
+::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (412, 23) usage=3600 limit=3400
+
+M6 over the tile pairs was already close to full, so the stages now keep
+the default width and are kept short: a repeater at the far edge of each
+bay on the way and one at the near edge of each bay beyond, about 88 um a
+stage. A trial of the plan up to legalization showed repeaters moved up to
+240 um, since the bays have no rows beside the SRAMs but in bay 0's west
+strip and bay 3's middle. Each repeater now goes to the nearest row, and
+the largest move fell to 14 um.
+
+::
+
+    [INFO FLW-0970] Port registers: 10 late leaves, 86 clock pins raised, 10 delay buffers removed, 0 leaves refused for slack.
+    [INFO FLW-0971] Clock leaves: 1 drivers copied to the far half of their pins.
+    [INFO FLW-0972] Signal nets: 932 repeaters at bay edges, 3 behind split groups, 0 drivers sized up.
+    [INFO RSZ-0032] Inserted 103 hold buffers.
+
+Detailed routing from the guides ended with no violation after about 1 hour
+40 minutes on 13 threads (11,509 violations after the first round, 1,630
+after the second). On the extraction of that layout (variant eco3, run
+top_eco3), setup missed by 1.6 ps at SS on bc_data[188] into u_tile0: the
+wire from the repeater in the bay between u_tile1 and u_tile2 to the one in
+bay 0 took 380 ps for 92 um. The swap step now also takes every path with
+negative setup slack, and on that layout it swapped 4 cells (variant eco4,
+run top_eco4), which left setup at +16.8 ps at SS. The following table
+compares the layouts.
+
+=============================== =================== ===================
+Check                           top_eco_swap        top_eco4
+=============================== =================== ===================
+setup, SS                       +15.0 ps            +16.8 ps
+hold, SS / TT / FF              +11.8 / +7.7 /      +2.9 / +7.9 /
+                                +2.0 ps             +3.7 ps
+clocks (clock slew, port skew)  61.4 ps at TT,      pass
+                                5 pins
+slew, SS                        2 pins, 344 ps      12 pins, 1,153 ps
+DRC, LVS, routing               pass                pass
+IR drop, VDD / VSS              1.90% / 1.90%       1.90% / 1.90%
+power, TT                       105.3 mW            105.5 mW
+cell area                       4,150 um2           4,402 um2
+flat timing, setup SS           -2.0 ps             +16.9 ps
+flat timing, hold FF            +2.0 ps             +3.7 ps
+flat timing, pins over slew     489 (487 in tiles)  12 (none in tiles)
+routed utilization              48.3%               51.2%
+=============================== =================== ===================
+
+Flat timing is make flat-sta on each layout, and the routed utilization is
+targets.py route. The 12 pins over the slew limit are all repeater inputs
+of this round, at the far end of a wire over a tile pair:
+
+::
+
+    fail slew/func/SS: 12 pins over; worst slew_buffer14252/A 1.153 ns (at most 0.32), slew_buffer14212/A 0.9736 ns (at most 0.32)
+
+Five are broadcast stages into u_tile0, between the near-edge repeater of
+the bay between u_tile1 and u_tile2 and bay 0, at a height of 15 to 22 um.
+All the broadcast crossings keep to the south strip's height, where the
+tiles' broadcast pins are, and those five wires detour around a full M6
+band. Seven are scan-input stages whose two repeaters the row snap put at
+different heights, one in a north-strip row and one in a row beside the
+SRAMs in bay 0 or bay 3, about 160 um apart. Both need the repeaters of a
+side placed at one height chosen before the snap, and the broadcast
+crossings spread over more of the tiles' height, with another detailed
+route of the whole top. That did not fit before landing.
+
+The tiles' clock pins read 51 to 158 ps of slew at SS from the top's tree,
+and the tile's views take that pin without slew, so flat timing read
+u_tile0's outputs 15 ps later than the model (u_tile0/beam_valid, 675.0 ps
+against 659.8 ps at the first buffer after the pin). The swap step holds
+paths out of the tiles to 20 ps of setup slack in the model for that
+reason. The top's views (LEF and Liberty at SS, TT and FF, one session a
+corner) were written from the layout of top_eco4 with the steps of make
+top-views, by hand, because make expects the ECO's result under its own
+variant.
