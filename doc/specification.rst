@@ -704,17 +704,26 @@ Long nets        A net with a cell pin over 290 ps of slew at SS, or a tile
                  at the far edge of each bay on the way drives the wire over
                  the next tile pair, and one at the near edge of each bay
                  beyond drives that bay's pins and its far-edge repeater, so
-                 that no stage runs more than one tile pair or one bay. Each
-                 repeater goes to the nearest row, since the bays beside the
-                 SRAMs have rows only in bay 0's west strip and bay 3's
-                 middle. Pins of one bay more than 40 um apart are split
-                 into groups behind buffers. A driver whose pins all lie in
-                 its own bay is sized up a step.
+                 that no stage runs more than one tile pair or one bay. The
+                 repeaters of a side go to the nearest rows of one strip,
+                 below or above the SRAMs, whichever is nearer the mean
+                 height of its pins, since the bays beside the SRAMs have
+                 rows only in bay 0's west strip and bay 3's middle. Pins
+                 of one bay more than 40 um apart are split into groups
+                 behind buffers. A driver whose pins all lie in its own bay
+                 is sized up a step.
+Crossing stages  A net over those margins that runs from one repeater of an
+                 earlier round to one in another bay moves its repeaters to
+                 the edges of their bays that face each other, in one
+                 strip: where the two stand at different heights, the strip
+                 of the one in a strip; where the routed wire is more than
+                 1.5 times the direct distance, the other strip. Such a net
+                 is not repeated again as a long net.
 Hold             Hold repair with the flow's 5 ps margin, mostly for paths
                  out of the raised leaves.
 ================ ============================================================
 
-Only the new and resized cells move in legalization. The changed nets are routed again
+Only the new, moved and resized cells move in legalization. The changed nets are routed again
 from an incremental global route, and the whole top is detail-routed.
 
 The tile's timing model carries no slew limit on its input pins, and a tile
@@ -731,8 +740,9 @@ top cell on a path out of a tile with under 20 ps of setup slack at SS or on
 any path with negative setup slack. The
 tile's timing model takes its clock pin without slew, while the top's tree
 brings it 51 to 158 ps at SS on the first ECO's layout, so that flat timing
-read u_tile0's outputs 15 ps later than the model. The ECO script runs a second round on the
-swapped layout, planned on the extraction of that layout.
+read u_tile0's outputs 15 ps later than the model. The ECO script runs a second and a
+third round, each on the swapped layout of the round before and planned on
+the extraction of that layout.
 
 9 Power grid and IR drop
 ========================

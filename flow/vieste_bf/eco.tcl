@@ -414,21 +414,51 @@ foreach row [$block getRows] {
   }
 }
 
-proc vbf_snap {x y} {
+# The strips of rows below and above the weight SRAMs, which every bay has
+set sram_low ""
+set sram_high ""
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set sram_low [expr {$sram_low eq "" ? [$box yMin] : min($sram_low, [$box yMin])}]
+    set sram_high [expr {$sram_high eq "" ? [$box yMax] : max($sram_high, [$box yMax])}]
+  }
+}
+set row_box [[lindex [$block getRows] 0] getBBox]
+set strip_height [expr {[$row_box yMax] - [$row_box yMin]}]
+
+proc vbf_band {y} {
+  if {$y + $::strip_height <= $::sram_low} {
+    return south
+  }
+  if {$y >= $::sram_high} {
+    return north
+  }
+  return middle
+}
+
+# The nearest point of a row, in the given strip if one is named
+proc vbf_snap {x y {band ""}} {
   set best ""
   foreach segment $::row_segments {
     lassign $segment low high row_y
+    if {$band ne "" && [vbf_band $row_y] ne $band} {
+      continue
+    }
     set sx [expr {min(max($x, $low + $::dbu / 2), $high - 3 * $::dbu / 2)}]
     set distance [expr {abs($sx - $x) + abs($row_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $sx $row_y]
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 979 "No row in the $band strip."
+  }
   return [lrange $best 1 2]
 }
 
-proc vbf_buffer {net loads cell x y} {
-  lassign [vbf_snap $x $y] x y
+proc vbf_buffer {net loads cell x y {band ""}} {
+  lassign [vbf_snap $x $y $band] x y
   set pins [lmap iterm $loads { vbf_pin $iterm }]
   insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell -buffer_name slew_buffer -net_name slew_net \
     -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
@@ -523,10 +553,108 @@ proc vbf_upsize {inst} {
 }
 
 # A repeater that drives the given loads, and the instance it became
-proc vbf_repeater {net loads x y} {
-  set branch [vbf_buffer $net $loads BUFx12f_ASAP7_75t_L $x $y]
+proc vbf_repeater {net loads x y band} {
+  set branch [vbf_buffer $net $loads BUFx12f_ASAP7_75t_L $x $y $band]
   return [[vbf_driver $branch] getInst]
 }
+
+# A stage from one bay to the next over a tile pair, between two repeaters
+# of an earlier round, read up to 1.15 ns at its far end (run top_eco4), in
+# two ways. Where one repeater stood in a row beside the SRAMs and the other
+# in a strip, the stage ran about 160 um. Where both stood in the south
+# strip at the height of the broadcast pins, the wire found no free track
+# there and went round the tiles' top edge, about 360 um for 92. The
+# repeaters of such a stage move to the edges of their bays that face each
+# other, in one strip: the strip of the end that stands in one, and for a
+# wire that went round, the other strip. The stage then runs one tile pair,
+# and each moved repeater's other wire runs within its bay.
+proc vbf_wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) +
+                          abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION ||
+              $op == $::odb::dbWireDecoder_SHORT} {
+      set previous ""
+    }
+  }
+  return $length
+}
+
+proc vbf_edge {inst toward} {
+  set bay [lindex $::bays [vbf_bay [lindex [vbf_xy [$inst findITerm A]] 0]]]
+  return [expr {$toward < [lindex $bay 0] ? [lindex $bay 0] + $::dbu : [lindex $bay 1] - 2 * $::dbu}]
+}
+
+set crossings {}
+set crossing_moves 0
+dict for {name net} $hot_nets {
+  set driver [vbf_driver $net]
+  set loads [vbf_loads $net]
+  if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set ends [list [$driver getInst] [[lindex $loads 0] getInst]]
+  if {[[[lindex $ends 0] getMaster] isBlock] || [[[lindex $ends 1] getMaster] isBlock]} {
+    continue
+  }
+  lassign [vbf_xy $driver] dx dy
+  lassign [vbf_xy [lindex $loads 0]] lx ly
+  if {[vbf_bay $dx] == [vbf_bay $lx]} {
+    continue
+  }
+  set direct [expr {abs($dx - $lx) + abs($dy - $ly)}]
+  set routed [vbf_wire_length $net]
+  lassign [list [vbf_band $dy] [vbf_band $ly]] first second
+  if {$first eq $second && $first ne "middle"} {
+    if {$routed <= 1.5 * $direct} {
+      continue
+    }
+    set band [expr {$first eq "south" ? "north" : "south"}]
+  } elseif {$first ne "middle"} {
+    set band $first
+  } elseif {$second ne "middle"} {
+    set band $second
+  } else {
+    set mean [expr {($dy + $ly) / 2}]
+    set band [expr {$mean - $sram_low < $sram_high - $mean ? "south" : "north"}]
+  }
+  set moved_here 0
+  foreach inst $ends other [list $lx $dx] y [list $dy $ly] {
+    if {![string match slew_buffer* [$inst getName]] || ($first ne $second && [vbf_band $y] eq $band)} {
+      continue
+    }
+    set height [expr {$band eq "south" ? $sram_low - $strip_height : $sram_high + $strip_height}]
+    lassign [vbf_snap [vbf_edge $inst $other] $height $band] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved_here
+  }
+  utl::info FLW 977 [format "Crossing %s: %s to %s, %.0f um routed for %.0f um, %d repeaters to the %s strip." \
+    $name [[lindex $ends 0] getName] [[lindex $ends 1] getName] [expr {double($routed) / $dbu}] \
+    [expr {double($direct) / $dbu}] $moved_here $band]
+  if {$moved_here} {
+    lappend crossings $name
+    incr crossing_moves $moved_here
+  }
+}
+foreach name $crossings {
+  dict set changed $name [dict get $hot_nets $name]
+  dict unset hot_nets $name
+}
+utl::info FLW 978 "Crossing stages: [llength $crossings] stages, $crossing_moves repeaters moved."
 
 set repeaters 0
 set group_buffers 0
@@ -566,15 +694,22 @@ dict for {name net} $hot_nets {
     if {$far eq ""} {
       continue
     }
-    # Every repeater of a side sits at the mean height of its pins
+    # Every repeater of a side sits at the mean height of its pins, in the
+    # strip of rows nearer to it. Beside the SRAMs only bay 0 and bay 3 have
+    # rows, and a stage between such a row and a strip of the next bay ran
+    # about 160 um and read up to 0.5 ns (run top_eco4).
     set y [expr {max([$core yMin] + $dbu, min([$core yMax] - $dbu, $sy / $count))}]
+    set band [vbf_band $y]
+    if {$band eq "middle"} {
+      set band [expr {$y - $sram_low < $sram_high - $y ? "south" : "north"}]
+    }
     # Built from the far end: near-edge and far-edge repeaters of each bay
     set next ""
     for {set bay $far} {($bay - $home) * $step > 0} {incr bay [expr {-$step}]} {
       lassign [lindex $bays $bay] low high
       if {$next ne ""} {
         set x [expr {$step > 0 ? $high - 2 * $dbu : $low + $dbu}]
-        set next [vbf_repeater $net [list [$next findITerm A]] $x $y]
+        set next [vbf_repeater $net [list [$next findITerm A]] $x $y $band]
         incr repeaters
       }
       set loads {}
@@ -585,7 +720,7 @@ dict for {name net} $hot_nets {
         lappend loads [$next findITerm A]
       }
       set x [expr {$step > 0 ? $low + $dbu : $high - 2 * $dbu}]
-      set next [vbf_repeater $net $loads $x $y]
+      set next [vbf_repeater $net $loads $x $y $band]
       incr repeaters
       incr group_buffers [vbf_split [[$next findITerm Y] getNet]]
     }
@@ -593,7 +728,7 @@ dict for {name net} $hot_nets {
     lassign [lindex $bays $home] low high
     set x [expr {$step > 0 ? $high - 2 * $dbu : $low + $dbu}]
     if {abs($dx - $x) > 5 * $dbu} {
-      vbf_repeater $net [list [$next findITerm A]] $x $y
+      vbf_repeater $net [list [$next findITerm A]] $x $y $band
       incr repeaters
     }
     set acted 1
@@ -625,12 +760,12 @@ vbf_slack_line "After hold repair"
 # Legalization and routing
 # ----------------------------------------------------------------------------
 
-# Cells already in place stay where they are, so that only new and resized
-# cells move in legalization
+# Cells already in place stay where they are, so that only new, moved and
+# resized cells move in legalization
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -665,6 +800,23 @@ utl::info FLW 961 "ECO: [dict size $touched] nets to route again."
 
 global_route -end_incremental
 
+# The changed nets' input pins on global routing's estimate, before the
+# detailed route: the figure on which this round is judged
+estimate_parasitics -global_routing
+set estimates {}
+dict for {name net} $touched {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [vbf_loads $net] {
+    lappend estimates [list [vbf_slew [vbf_pin $iterm]] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set estimates [lsort -real -decreasing -index 0 $estimates]
+utl::info FLW 976 [format "Global routing estimate: %d input pins of changed nets, %d at 290 ps or more at SS, worst %s" \
+  [llength $estimates] [llength [lmap e $estimates { if {[lindex $e 0] >= 290.0} { set e } else { continue } }]] \
+  [join [lmap e [lrange $estimates 0 9] { format "%s %.0f" [lindex $e 1] [lindex $e 0] }] ", "]]
+
 # Detailed routing over the old wires stopped 26 minutes in with DRT-1231 on
 # the scan enable pin of a flop that no edit had touched or neighboured. All
 # signal wires go, and the router starts from the guides.
@@ -675,6 +827,10 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The routed database before fill, from which the last steps can be run again
+file mkdir $target
+write_db $target/5_2_route.odb
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -174,7 +174,9 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vieste_bf/eco
 # and its threshold-voltage swaps on that of its own routed result. A second
 # round of the same script then works on the swapped layout, with its own
 # extraction, on what the first round's routing left over its margins, and
-# the swaps run once more on the extraction of that result.
+# the swaps run once more on the extraction of that result. A third round and
+# its swaps follow in the same way, for the stages of the second round whose
+# wire ran long (run top_eco4).
 TOP_ECO_EXTRACTION := build/signoff/eco_base
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sum
@@ -196,6 +198,15 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sum
 	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_round2
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_swap.tcl) RUN_LOG_NAME_STEM=eco_swap2 \
 	  ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_round2/parasitics
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_swapped2
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco_round3 \
+	  ECO_SOURCE=$(abspath $(TOP_ECO_RESULTS)) ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) \
+	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_swapped2/parasitics
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_round3
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_swap.tcl) RUN_LOG_NAME_STEM=eco_swap3 \
+	  ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_round3/parasitics
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/chains.tcl) \
 	  RUN_LOG_NAME_STEM=chains TOP_STAGE=6_final

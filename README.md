@@ -46,7 +46,9 @@ levels passes setup (+16.9 ps) and hold (+3.7 ps) and fails on the same 12
 pins; no pin inside the tiles is over its limit. The top and the whole block
 are therefore not signed off, and the open items are listed in
 signoff/pending and in the table below. The ECO ran by hand with the steps
-of `make top-eco`, which has not run end to end.
+of `make top-eco`, which has not run end to end. The script now has a third
+round, which moves the two repeaters of each such stage into one strip of
+rows at the facing edges of their bays; its layout is not yet signed off.
 
 ## Targets
 
@@ -108,7 +110,7 @@ Other targets are these.
 | `make power-estimate` | Power from the workload on the synthesized netlists |
 | `make flat-sta` | Timing across both levels with each tile's parasitics |
 | `make top-final` | Takes the top through clock tree and routing to GDS |
-| `make top-eco` | Repairs the routed top on its sign-off extraction in two rounds, each followed by Vt swaps |
+| `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each followed by Vt swaps |
 | `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
 | `make handoff` | Collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks |
