@@ -717,8 +717,10 @@ Crossing stages  A net over those margins that runs from one repeater of an
                  the edges of their bays that face each other, in one
                  strip: where the two stand at different heights, the strip
                  of the one in a strip; where the routed wire is more than
-                 1.5 times the direct distance, the other strip. Such a net
-                 is not repeated again as a long net.
+                 1.5 times the direct distance, the other strip. A stage
+                 over a tile pair between two repeaters at different
+                 heights moves so under the margins too. Such a net is not
+                 repeated again as a long net.
 Hold             Hold repair with the flow's 5 ps margin, mostly for paths
                  out of the raised leaves.
 ================ ============================================================

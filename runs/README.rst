@@ -46,6 +46,7 @@ top_eco_check             7738a3d  signoff      +15.0     0         +2.0      n/
 top_eco3                  354bb1c  signoff      -1.6      -1.6      n/a       n/a        0 (19)  n/a
 top_eco4                  354bb1c  signoff      +16.8     0         +3.7      n/a        0 (19)  4,402
 top_eco4_check            354bb1c  signoff      +16.8     0         +3.7      n/a        n/a     n/a (20)
+top_eco5                  a08f3f9  signoff      +18.1     0         +2.5      n/a        0 (21)  4,415
 ========================= ======== ============ ========= ========= ========= ========== ======= ===========
 
 (1) RTL before the tile trees were recoded; not committed as such.
@@ -101,10 +102,13 @@ had taken its one setup miss away. Run top_eco4 is the full sign-off run
 with --record; slack from it: setup at SS, hold at FF.
 (20) The layout of top_eco4 with the slack, clocks and electrical checks
 only, after the pending row of the clock misses was removed.
+(21) The ECO's third round and its swaps on the layout of top_eco4
+(section 2.19), full sign-off run with --record: router violations after
+its detailed routing; setup at SS, hold at FF, area is sign-off's cell area
+of the whole top.
 
 2 Records
 =========
-
 2.1 Tile synthesis in LVT only
 ------------------------------
 
@@ -817,3 +821,83 @@ reason. The top's views (LEF and Liberty at SS, TT and FF, one session a
 corner) were written from the layout of top_eco4 with the steps of make
 top-views, by hand, because make expects the ECO's result under its own
 variant.
+
+2.19 Third ECO round on the routed top
+--------------------------------------
+
+The 12 pins over the slew limit in run top_eco4 were the inputs of repeaters
+of the second round, each at the far end of a stage over a tile pair. The
+routed wires of those stages, read from the layout of top_eco4, explain
+them:
+
+- The five broadcast stages into u_tile0 ran 327 to 415 um for 93 to 97 um
+  between their repeaters. The wire of bc_data[188] had 151 um on M2 and
+  205 um on M3 and 1 um on M6: it rose in the bay between u_tile1 and
+  u_tile2 to the tiles' top edge, crossed above them and came down in bay 0.
+- The seven scan-input stages ran 185 to 317 um for 154 to 159 um, between
+  a repeater in a north-strip row and one in a row beside the SRAMs (bay 0's
+  west strip or bay 3's middle).
+
+A third round of the ECO (specification, section 8.6) moves the two
+repeaters of such a stage to the edges of their bays that face each other,
+in one strip of rows: the strip of the end that stands in one, and for a
+wire that went round, the other strip. The long-net step now puts all the
+repeaters of a side into the rows of one strip. On sign-off's extraction of
+top_eco4 the round found:
+
+::
+
+    [INFO FLW-0969] Over the margins: 0 clock leaf nets, 37 signal nets, 17 of them tile input pins.
+    [INFO FLW-0978] Crossing stages: 18 stages, 23 repeaters moved.
+    [INFO FLW-0972] Signal nets: 45 repeaters at bay edges, 0 behind split groups, 0 drivers sized up.
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    [INFO FLW-0976] Global routing estimate: 223 input pins of changed nets, 0 at 290 ps or more at SS, worst slew_buffer14930/A 221, ...
+
+Every move went to the north strip. The round was judged on that global
+routing estimate before the detailed route of the whole top.
+
+The first run of the round wrote its database into a folder named by a
+height, because the crossing step reused the name of the variable that
+holds the target folder; the files were moved into the variant's folder
+and the variable renamed (flow of a08f3f9). A second run, started before
+the cause was found, was stopped in detailed routing. Detailed routing of
+the first run from the guides ended with no violation after 1 hour 33
+minutes on 13 threads (11,733 violations after the first pass, 1,813 after
+the second). The swap step then swapped one driver (variant eco5, run
+top_eco5).
+
+=============================== =================== ===================
+Check                           top_eco4            top_eco5
+=============================== =================== ===================
+setup, SS                       +16.8 ps            +18.1 ps
+hold, SS / TT / FF              +2.9 / +7.9 /       +5.2 / +8.4 /
+                                +3.7 ps             +2.5 ps
+clocks (clock slew, port skew)  pass                pass
+slew, SS                        12 pins, 1,153 ps   1 pin, 367 ps
+DRC, LVS, routing               pass                pass
+IR drop, VDD / VSS              1.90% / 1.90%       1.90% / 1.90%
+power, TT                       105.5 mW            105.5 mW
+cell area                       4,402 um2           4,415 um2
+flat timing, setup SS           +16.9 ps            +11.7 ps
+flat timing, hold FF            +3.7 ps             +2.5 ps
+flat timing, pins over slew     12 (none in tiles)  1 (none in tiles)
+routed utilization              51.2%               51.4%
+=============================== =================== ===================
+
+Flat timing is make flat-sta on each layout and the routed utilization
+targets.py route. The one pin left is a stage of the same kind as the
+seven scan-input stages, which was under the ECO's margins on top_eco4 and
+so not moved:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst slew_buffer14777/A 0.3671 ns (at most 0.32)
+
+Its driver, slew_buffer14778, stands in a row beside the SRAMs in bay 3 at
+a height of 68.6 um, and the repeater in the north strip of the bay between
+u_tile5 and u_tile6 at 112.3 um. The crossing step now moves every stage
+over a tile pair whose two repeaters stand at different heights, whether
+over the margins or not; on the layout of top_eco5 that is 27 stages, all
+scan-input stages, with 27 repeaters to the north strip. Flat setup reads
+6.4 ps less than sign-off's, on a path out of a tile: the tiles' clock pin
+slew (signoff/pending, tile_clock_pin_slew).

@@ -567,7 +567,11 @@ proc vbf_repeater {net loads x y band} {
 # repeaters of such a stage move to the edges of their bays that face each
 # other, in one strip: the strip of the end that stands in one, and for a
 # wire that went round, the other strip. The stage then runs one tile pair,
-# and each moved repeater's other wire runs within its bay.
+# and each moved repeater's other wire runs within its bay. Every stage
+# over a tile pair between two repeaters in different strips, or with one
+# beside the SRAMs, moves so, over the margins or not: one such stage of the
+# second round, under them before the third, read 367 ps after it (run
+# top_eco5).
 proc vbf_wire_length {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -598,9 +602,16 @@ proc vbf_edge {inst toward} {
   return [expr {$toward < [lindex $bay 0] ? [lindex $bay 0] + $::dbu : [lindex $bay 1] - 2 * $::dbu}]
 }
 
+set stages $hot_nets
+foreach net [$block getNets] {
+  if {[string match slew_net* [$net getName]]} {
+    dict set stages [$net getName] $net
+  }
+}
 set crossings {}
 set crossing_moves 0
-dict for {name net} $hot_nets {
+dict for {name net} $stages {
+  set hot [dict exists $hot_nets $name]
   set driver [vbf_driver $net]
   set loads [vbf_loads $net]
   if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]]} {
@@ -618,6 +629,10 @@ dict for {name net} $hot_nets {
   set direct [expr {abs($dx - $lx) + abs($dy - $ly)}]
   set routed [vbf_wire_length $net]
   lassign [list [vbf_band $dy] [vbf_band $ly]] first second
+  if {!$hot && ($first eq $second || ![string match slew_buffer* [[lindex $ends 0] getName]] ||
+                ![string match slew_buffer* [[lindex $ends 1] getName]])} {
+    continue
+  }
   if {$first eq $second && $first ne "middle"} {
     if {$routed <= 1.5 * $direct} {
       continue
@@ -651,8 +666,10 @@ dict for {name net} $hot_nets {
   }
 }
 foreach name $crossings {
-  dict set changed $name [dict get $hot_nets $name]
-  dict unset hot_nets $name
+  dict set changed $name [dict get $stages $name]
+  if {[dict exists $hot_nets $name]} {
+    dict unset hot_nets $name
+  }
 }
 utl::info FLW 978 "Crossing stages: [llength $crossings] stages, $crossing_moves repeaters moved."
 

@@ -18,7 +18,7 @@ gather and the register port.
 
 The picture is the routed tile from run tile_route (runs/README.rst), M4 in
 green and M5 in red, with its pins on the west edge. The routed top after its
-ECO (run top_eco4), with its cells coloured by unit, is in
+ECO (run top_eco5), with its cells coloured by unit, is in
 `runs/vieste_bf_route.png`.
 
 ## Status
@@ -31,24 +31,25 @@ and **signed off**: a full `signoff run` gave SIGNOFF PASS on the frozen RTL
 views are written from the routed database.
 
 The top level is routed with scan, its designed clock tree and the tile's
-routed views, and repaired by a scripted ECO in two rounds, each followed by
-threshold-voltage swaps, planned on the sign-off command's own extraction
-(run top_eco4, flow of 354bb1c, runs/README.rst, sections 2.17 and 2.18).
+routed views, and repaired by a scripted ECO in three rounds, each followed
+by threshold-voltage swaps, planned on the sign-off command's own extraction
+(run top_eco5, flow of a08f3f9, runs/README.rst, sections 2.17 to 2.19).
 The full sign-off run of that layout passes DRC, LVS, routing, equivalence,
 the RTL match, the bench, coverage and mutants, crossings, gate-level
-simulation, setup and hold in every mode and corner (+16.8 ps setup at SS,
-+2.9 ps hold at SS, +3.7 ps at FF), the clock checks (clock slew and
-port-register skew), power (105.5 mW) and IR drop (1.90% on each rail
-against the top's 2.5%). It misses slew on 12 pins at SS and 11 at TT and FF
-(worst 1.153 ns against 320 ps), all repeater inputs of the ECO's second
-round at the far end of a wire over a tile pair. Flat timing across both
-levels passes setup (+16.9 ps) and hold (+3.7 ps) and fails on the same 12
-pins; no pin inside the tiles is over its limit. The top and the whole block
-are therefore not signed off, and the open items are listed in
-signoff/pending and in the table below. The ECO ran by hand with the steps
-of `make top-eco`, which has not run end to end. The script now has a third
-round, which moves the two repeaters of each such stage into one strip of
-rows at the facing edges of their bays; its layout is not yet signed off.
+simulation, setup and hold in every mode and corner (+18.1 ps setup at SS,
++5.2 ps hold at SS, +8.4 ps at TT, +2.5 ps at FF), the clock checks (clock
+slew and port-register skew), power (105.5 mW) and IR drop (1.90% on each
+rail against the top's 2.5%). It misses slew on 1 pin at every corner
+(367 ps at SS against 320 ps), a scan-input repeater whose stage over a tile
+pair starts in a row beside the SRAMs in bay 3 and ends in the north strip
+of the next bay. Flat timing across both levels passes setup (+11.7 ps) and
+hold (+2.5 ps) and fails on the same pin; no pin inside the tiles is over
+its limit. The top and the whole block are therefore not signed off, and
+the open items are listed in signoff/pending and in the table below. The
+ECO ran by hand with the steps of `make top-eco`, which has not run end to
+end. The ECO script now also moves every stage over a tile pair whose two
+repeaters stand at different heights, over its margins or not, which takes
+in that pin's stage; a fourth round with it has not finished.
 
 ## Targets
 
@@ -78,13 +79,13 @@ results. Figures come from the runs named, at the commit named.
 | Utilization | tile 60%, top 52% | tile 59.3% at floorplan, 68.0% routed; top 39.4% placed (missed, see signoff/pending) | targets.py on tile_route and the placed top, 923c9dc |
 | SLVT share | at most 28% | tile 0.4% routed; top 9.2% placed | targets.py on tile_route and the placed top, 923c9dc |
 | Power, whole block | none (for IR plan) | 119.7 mW at TT, estimate on synthesized netlists | make power-estimate, 7ce0263 |
-| Top setup and hold, routed | at least 0 | setup +16.8 ps SS; hold +2.9 ps SS, +7.9 ps TT, +3.7 ps FF | signoff top_eco4, flow of 354bb1c |
-| Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | 12 pins over at SS, 11 at TT and FF (worst 1.153 ns); clock checks pass | signoff top_eco4 and top_eco4_check, flow of 354bb1c |
-| Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.5 mW at TT | signoff top_eco4, flow of 354bb1c |
-| Top sign-off | SIGNOFF PASS | not signed off: electrical open (clocks failed only on its stale pending row, and passes in run top_eco4_check) | signoff top_eco4, flow of 354bb1c |
-| Top DRC, LVS, routing | pass | pass (141 windows), 0 router violations; top_v5 had 4 markers of M6.W.3 | signoff top_eco4, flow of 354bb1c; top_v5_drc, 16bd033 |
-| Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.2%; 7.5% | targets.py route on the layout of top_eco4, flow of 354bb1c |
-| Flat timing, both levels | slack at least 0; slew 320 ps | setup +16.9 ps SS, hold +3.7 ps FF; 12 pins over the slew limit at SS, none inside the tiles (missed, see signoff/pending) | make flat-sta on top_eco4, flow of 354bb1c |
+| Top setup and hold, routed | at least 0 | setup +18.1 ps SS; hold +5.2 ps SS, +8.4 ps TT, +2.5 ps FF | signoff top_eco5, flow of a08f3f9 |
+| Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | 1 pin over at every corner (367 ps at SS); clock checks pass | signoff top_eco5, flow of a08f3f9 |
+| Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.5 mW at TT | signoff top_eco5, flow of a08f3f9 |
+| Top sign-off | SIGNOFF PASS | not signed off: electrical open, 28 checks passed | signoff top_eco5, flow of a08f3f9 |
+| Top DRC, LVS, routing | pass | pass (141 windows), 0 router violations; top_v5 had 4 markers of M6.W.3 | signoff top_eco5, flow of a08f3f9; top_v5_drc, 16bd033 |
+| Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.4%; 7.5% | targets.py route on the layout of top_eco5, flow of a08f3f9 |
+| Flat timing, both levels | slack at least 0; slew 320 ps | setup +11.7 ps SS, hold +2.5 ps FF; 1 pin over the slew limit at SS and FF, none inside the tiles (missed, see signoff/pending) | make flat-sta on top_eco5, flow of a08f3f9 |
 | Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on top_eco4, flow of 354bb1c |
 
 ## Use
