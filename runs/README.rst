@@ -901,3 +901,5 @@ over the margins or not; on the layout of top_eco5 that is 27 stages, all
 scan-input stages, with 27 repeaters to the north strip. Flat setup reads
 6.4 ps less than sign-off's, on a path out of a tile: the tiles' clock pin
 slew (signoff/pending, tile_clock_pin_slew).
+make scan-sim on the layout of top_eco5 passes: the tile's 4 chains, and
+the top's 37 with the tile netlist in every tile, with no mismatch.

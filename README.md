@@ -86,7 +86,7 @@ results. Figures come from the runs named, at the commit named.
 | Top DRC, LVS, routing | pass | pass (141 windows), 0 router violations; top_v5 had 4 markers of M6.W.3 | signoff top_eco5, flow of a08f3f9; top_v5_drc, 16bd033 |
 | Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.4%; 7.5% | targets.py route on the layout of top_eco5, flow of a08f3f9 |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +11.7 ps SS, hold +2.5 ps FF; 1 pin over the slew limit at SS and FF, none inside the tiles (missed, see signoff/pending) | make flat-sta on top_eco5, flow of a08f3f9 |
-| Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on top_eco4, flow of 354bb1c |
+| Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on top_eco5, flow of a08f3f9 |
 
 ## Use
 
