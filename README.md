@@ -18,38 +18,44 @@ gather and the register port.
 
 The picture is the routed tile from run tile_route (runs/README.rst), M4 in
 green and M5 in red, with its pins on the west edge. The routed top after its
-ECO (run top_eco5), with its cells coloured by unit, is in
+ECO (run top_eco6), with its cells coloured by unit, is in
 `runs/vieste_bf_route.png`.
 
 ## Status
 
-The design is **not signed off** as a whole. The RTL, the reference model and
-the testbench are complete and pass, and the RTL is frozen at commit 923c9dc
-(specification, section 8.5). The tile `vbf_tile` is scan-inserted, routed
-and **signed off**: a full `signoff run` gave SIGNOFF PASS on the frozen RTL
-(run vbf_tile, commit 0eb5fd6, with its figures in runs/signoff.csv), and its
-views are written from the routed database.
+Both levels give SIGNOFF PASS from the sign-off command. The RTL, the
+reference model and the testbench are complete and pass, and the RTL is
+frozen at commit 923c9dc (specification, section 8.5). The tile `vbf_tile`
+is scan-inserted, routed and **signed off**: a full `signoff run` gave
+SIGNOFF PASS on the frozen RTL (run vbf_tile, commit 0eb5fd6, with its
+figures in runs/signoff.csv), and its views are written from the routed
+database.
 
 The top level is routed with scan, its designed clock tree and the tile's
-routed views, and repaired by a scripted ECO in three rounds, each followed
+routed views, and repaired by a scripted ECO in four rounds, each followed
 by threshold-voltage swaps, planned on the sign-off command's own extraction
-(run top_eco5, flow of a08f3f9, runs/README.rst, sections 2.17 to 2.19).
-The full sign-off run of that layout passes DRC, LVS, routing, equivalence,
-the RTL match, the bench, coverage and mutants, crossings, gate-level
-simulation, setup and hold in every mode and corner (+18.1 ps setup at SS,
-+5.2 ps hold at SS, +8.4 ps at TT, +2.5 ps at FF), the clock checks (clock
-slew and port-register skew), power (105.5 mW) and IR drop (1.90% on each
-rail against the top's 2.5%). It misses slew on 1 pin at every corner
-(367 ps at SS against 320 ps), a scan-input repeater whose stage over a tile
-pair starts in a row beside the SRAMs in bay 3 and ends in the north strip
-of the next bay. Flat timing across both levels passes setup (+11.7 ps) and
-hold (+2.5 ps) and fails on the same pin; no pin inside the tiles is over
-its limit. The top and the whole block are therefore not signed off, and
-the open items are listed in signoff/pending and in the table below. The
-ECO ran by hand with the steps of `make top-eco`, which has not run end to
-end. The ECO script now also moves every stage over a tile pair whose two
-repeaters stand at different heights, over its margins or not, which takes
-in that pin's stage; a fourth round with it has not finished.
+(runs/README.rst, sections 2.17 to 2.20). The full sign-off run of that
+layout (run top_eco6, flow of 44712a0, with --record) gave **SIGNOFF PASS**:
+DRC, LVS, routing, equivalence, the RTL match, the bench, coverage and
+mutants, crossings, gate-level simulation, setup and hold in every mode and
+corner (+13.6 ps setup at SS; hold +3.7 ps at SS, +8.4 ps at TT, +4.3 ps at
+FF), slew and capacitance (worst slew 291 ps against 320 ps), the clock
+checks (clock slew and port-register skew), power (105.5 mW) and IR drop
+(1.90% on each rail against the top's 2.5%). Flat timing across both levels
+passes setup (+13.3 ps) and hold (+4.2 ps) with no pin over its slew limit,
+inside the tiles or out.
+
+Open items remain in signoff/pending, under keys that the sign-off command
+does not judge: the ECO ran by hand as layout variants with the steps of
+`make top-eco`, which has not run end to end and holds three of the four
+rounds; the hand-off views of the top are not yet collected from the
+signed-off layout (the top's views were written by hand from the layout of
+top_eco4); the tiles' clock pins take 51 to 158 ps of slew from the top's
+tree, while the tile's views assume an ideal edge; a subband's selection
+closed by the symbol that opens it applies one symbol late; the tile's
+routed utilization is over its target and the top's placed one under it;
+the rebuilt top's global routing handed 2 gcells over by one track to
+detailed routing; and the hold buffer count.
 
 ## Targets
 
@@ -79,13 +85,13 @@ results. Figures come from the runs named, at the commit named.
 | Utilization | tile 60%, top 52% | tile 59.3% at floorplan, 68.0% routed; top 39.4% placed (missed, see signoff/pending) | targets.py on tile_route and the placed top, 923c9dc |
 | SLVT share | at most 28% | tile 0.4% routed; top 9.2% placed | targets.py on tile_route and the placed top, 923c9dc |
 | Power, whole block | none (for IR plan) | 119.7 mW at TT, estimate on synthesized netlists | make power-estimate, 7ce0263 |
-| Top setup and hold, routed | at least 0 | setup +18.1 ps SS; hold +5.2 ps SS, +8.4 ps TT, +2.5 ps FF | signoff top_eco5, flow of a08f3f9 |
-| Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | 1 pin over at every corner (367 ps at SS); clock checks pass | signoff top_eco5, flow of a08f3f9 |
-| Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.5 mW at TT | signoff top_eco5, flow of a08f3f9 |
-| Top sign-off | SIGNOFF PASS | not signed off: electrical open, 28 checks passed | signoff top_eco5, flow of a08f3f9 |
-| Top DRC, LVS, routing | pass | pass (141 windows), 0 router violations; top_v5 had 4 markers of M6.W.3 | signoff top_eco5, flow of a08f3f9; top_v5_drc, 16bd033 |
-| Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.4%; 7.5% | targets.py route on the layout of top_eco5, flow of a08f3f9 |
-| Flat timing, both levels | slack at least 0; slew 320 ps | setup +11.7 ps SS, hold +2.5 ps FF; 1 pin over the slew limit at SS and FF, none inside the tiles (missed, see signoff/pending) | make flat-sta on top_eco5, flow of a08f3f9 |
+| Top setup and hold, routed | at least 0 | setup +13.6 ps SS; hold +3.7 ps SS, +8.4 ps TT, +4.3 ps FF | signoff top_eco6, flow of 44712a0 |
+| Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | worst slew 291 ps; clock checks pass | signoff top_eco6, flow of 44712a0 |
+| Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.5 mW at TT | signoff top_eco6, flow of 44712a0 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff top_eco6, flow of 44712a0 |
+| Top DRC, LVS, routing | pass | pass (141 windows), 0 router violations; top_v5 had 4 markers of M6.W.3 | signoff top_eco6, flow of 44712a0; top_v5_drc, 16bd033 |
+| Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.5%; 7.4% | targets.py route on the layout of top_eco6, flow of 44712a0 |
+| Flat timing, both levels | slack at least 0; slew 320 ps | setup +13.3 ps SS, hold +4.2 ps FF; no pin over the slew limit | make flat-sta on top_eco6, flow of 44712a0 |
 | Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on top_eco5, flow of a08f3f9 |
 
 ## Use
