@@ -208,6 +208,24 @@ $(TILE_VIEWS)/vbf_tile_%.lib: $(TILE_STAMPS)/final.done $(TILE_FLOW)/views.tcl c
 $(TILE_VIEWS)/vbf_tile.lef: $(TILE_VIEWS)/vbf_tile_ss.lib
 	test -f $@
 
+# Models written at given clock pin slews (ps), and how far their arcs lie
+# from the views', which take an ideal edge at that pin
+CLOCK_SLEWS ?= 50 105 160
+.PHONY: tile-clock-slew
+tile-clock-slew: tile-views
+	for slew in $(CLOCK_SLEWS); do \
+	  mkdir -p $(TILE_WORK)/views_slew$$slew; \
+	  for corner in ss tt ff; do \
+	    $(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/views.tcl) \
+	      RUN_LOG_NAME_STEM=views_$${corner}_slew$$slew VIEW_CORNER=$$corner TILE_STAGE=6_final \
+	      VIEW_FOLDER=$(abspath $(TILE_WORK))/views_slew$$slew VIEW_CLOCK_SLEW=$$slew || exit 1; \
+	  done; \
+	done
+	for corner in ss tt ff; do \
+	  python3 scripts/lib_shift.py $(TILE_VIEWS)/vbf_tile_$$corner.lib \
+	    $(foreach slew,$(CLOCK_SLEWS),$(TILE_WORK)/views_slew$(slew)/vbf_tile_$$corner.lib) || exit 1; \
+	done
+
 tile-image: runs/vbf_tile_place.png
 tile-image-route: $(TILE_WORK)/images/vbf_tile_route.png
 

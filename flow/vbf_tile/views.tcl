@@ -26,6 +26,14 @@ puts $sink $text
 close $sink
 read_sdc $copy
 
+# The clock pin takes an ideal edge unless VIEW_CLOCK_SLEW gives the slew (ps)
+# that the top delivers there. The model's arcs are scalar in the clock
+# pin's slew, so a view holds for one slew only.
+if {[info exists ::env(VIEW_CLOCK_SLEW)] && $::env(VIEW_CLOCK_SLEW) ne ""} {
+  set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports core_clk]
+  puts "views: clock pin slew $::env(VIEW_CLOCK_SLEW) ps"
+}
+
 # Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {

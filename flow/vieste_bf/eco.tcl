@@ -836,14 +836,19 @@ utl::info FLW 976 [format "Global routing estimate: %d input pins of changed net
 
 # Detailed routing over the old wires stopped 26 minutes in with DRT-1231 on
 # the scan enable pin of a flop that no edit had touched or neighboured. All
-# signal wires go, and the router starts from the guides.
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# signal wires go, and the router starts from the guides. A round that
+# changed nothing keeps the wires that it read.
+if {[dict size $touched] > 0} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  utl::info FLW 980 "ECO: no edit, the routing stays as it was."
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # The routed database before fill, from which the last steps can be run again
 file mkdir $target

@@ -61,6 +61,19 @@ foreach clock {core_clk cfg_clk} {
     [llength $times] [lindex $times 0] [sta::time_sta_ui [lindex [dict values $means] 0]] \
     [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
 }
+
+# Slew and late arrival at the tiles' clock pins, where the tile's views take
+# an ideal edge
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                [[ord::get_db_block] getInsts]] {
+  if {[[$inst getMaster] getName] ne "vbf_tile"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/core_clk]
+  puts $out [format "tile_clock_pin %-8s slew %.1f ps, arrival %.1f ps" [$inst getName] \
+    [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] \
+    [get_property $pin arrival_max_rise]]
+}
 close $out
 
 report_clock_skew -setup -digits 1 >> $report
@@ -68,4 +81,4 @@ report_clock_skew -hold -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts [exec head -12 $report]
+puts [exec head -20 $report]

@@ -98,7 +98,8 @@ $(TOP_ESTIMATE) &: $(TOP_FLOW)/tile_estimate.py rtl/vbf_tile.sv
 
 # Each stamp names its own settings
 $(TOP_STAMPS)/floorplan.sum $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/cts.sum \
-$(TOP_STAMPS)/route.sum $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/eco.sum: STAGE_SETTINGS = $(TOP_DONT_USE)
+$(TOP_STAMPS)/route.sum $(TOP_STAMPS)/final.sum: STAGE_SETTINGS = $(TOP_DONT_USE)
+$(TOP_STAMPS)/eco.sum: STAGE_SETTINGS = $(TOP_DONT_USE)
 
 # Synthesis reads only the clock period of the constraints, and only the
 # tile's ports
@@ -166,50 +167,58 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
 	  RUN_LOG_NAME_STEM=chains TOP_STAGE=6_final
 	touch $@
 
-# The ECO works on a copy of the routed database in a variant of its own,
-# so that the routed base stays as the flow left it
-TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vieste_bf/eco
+# The ECO works on copies of the routed database, one flow variant a round,
+# so that the routed base stays as the flow left it and a stopped run goes on
+# from the last finished round. The variant "eco", which sign-off and the
+# hand-off read, is a link to the last round's.
+#
+# Each round plans its edits on sign-off's own extraction of the layout
+# before it, routes again, and then swaps threshold voltages on the
+# extraction of its own routed result. A round repairs what the round before
+# left over its margins: the first the routed base, the later ones mostly
+# the stages whose new wire ran long. The signed-off layout took four rounds
+# (runs top_eco2 to top_eco6).
+TOP_ECO_ROUNDS     := 1 2 3 4
+# (numbered from 1 without gaps; round k reads round k-1)
+TOP_ECO_LAST       := $(lastword $(TOP_ECO_ROUNDS))
+TOP_ECO_EXTRACTION := build/signoff/eco_round
+TOP_ECO_RESULTS    := $(TOP_WORK)/results/asap7/vieste_bf/eco
 
-# The ECO plans its edits on sign-off's own extraction of the routed base,
-# and its threshold-voltage swaps on that of its own routed result. A second
-# round of the same script then works on the swapped layout, with its own
-# extraction, on what the first round's routing left over its margins, and
-# the swaps run once more on the extraction of that result. A third round and
-# its swaps follow in the same way, for the stages of the second round whose
-# wire ran long (run top_eco4).
-TOP_ECO_EXTRACTION := build/signoff/eco_base
+# Variant and stamp of round $1, and of the layout that it starts from
+top_eco_variant = eco_r$1
+top_eco_before  = $(if $(filter 1,$1),$(TOP_VARIANT),eco_r$(shell expr $1 - 1))
+top_eco_stamp   = $(if $(filter 1,$1),$(TOP_STAMPS)/final.done,$(TOP_STAMPS)/eco_round$(shell expr $1 - 1).done)
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sum
-	mkdir -p $(TOP_ECO_RESULTS)
-	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=base --only parasitics --out $(TOP_ECO_EXTRACTION)
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) \
-	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))/parasitics
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_routed
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_swap.tcl) RUN_LOG_NAME_STEM=eco_swap \
-	  ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_routed/parasitics
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_swapped
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco_round2 \
-	  ECO_SOURCE=$(abspath $(TOP_ECO_RESULTS)) ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) \
-	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_swapped/parasitics
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_round2
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_swap.tcl) RUN_LOG_NAME_STEM=eco_swap2 \
-	  ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_round2/parasitics
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_swapped2
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco_round3 \
-	  ECO_SOURCE=$(abspath $(TOP_ECO_RESULTS)) ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) \
-	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_swapped2/parasitics
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco --only parasitics --out $(TOP_ECO_EXTRACTION)_round3
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_swap.tcl) RUN_LOG_NAME_STEM=eco_swap3 \
-	  ECO_TARGET=$(abspath $(TOP_ECO_RESULTS)) ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION))_round3/parasitics
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/chains.tcl) \
+define top_eco_round
+$(TOP_STAMPS)/eco_round$1.done: $(call top_eco_stamp,$1) $(TOP_STAMPS)/eco.sum
+	rm -rf $(TOP_WORK)/results/asap7/vieste_bf/$(call top_eco_variant,$1)
+	mkdir -p $(TOP_WORK)/results/asap7/vieste_bf/$(call top_eco_variant,$1)
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=$(call top_eco_before,$1) --only parasitics \
+	  --out $(TOP_ECO_EXTRACTION)$1_in
+	$(TOP_ORFS) FLOW_VARIANT=$(call top_eco_variant,$1) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) \
+	  RUN_LOG_NAME_STEM=eco_round$1 \
+	  ECO_SOURCE=$(abspath $(TOP_WORK)/results/asap7/vieste_bf/$(call top_eco_before,$1)) \
+	  ECO_TARGET=$(abspath $(TOP_WORK)/results/asap7/vieste_bf/$(call top_eco_variant,$1)) \
+	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION)$1_in)/parasitics
+	test -f $(TOP_WORK)/results/asap7/vieste_bf/$(call top_eco_variant,$1)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=$(call top_eco_variant,$1) do-6_final.sdc do-6_report do-gds
+	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=$(call top_eco_variant,$1) --only parasitics \
+	  --out $(TOP_ECO_EXTRACTION)$1_routed
+	$(TOP_ORFS) FLOW_VARIANT=$(call top_eco_variant,$1) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_swap.tcl) \
+	  RUN_LOG_NAME_STEM=eco_swap$1 \
+	  ECO_TARGET=$(abspath $(TOP_WORK)/results/asap7/vieste_bf/$(call top_eco_variant,$1)) \
+	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION)$1_routed)/parasitics
+	$(TOP_ORFS) FLOW_VARIANT=$(call top_eco_variant,$1) do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(call top_eco_variant,$1) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/chains.tcl) \
 	  RUN_LOG_NAME_STEM=chains TOP_STAGE=6_final
+	test -f $(TOP_WORK)/results/asap7/vieste_bf/$(call top_eco_variant,$1)/6_final.gds
+	touch $$@
+endef
+$(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round))))
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco_round$(TOP_ECO_LAST).done
+	rm -rf $(TOP_ECO_RESULTS)
+	ln -s eco_r$(TOP_ECO_LAST) $(TOP_ECO_RESULTS)
 	touch $@
 
 # ----------------------------------------------------------------------------

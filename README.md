@@ -46,12 +46,15 @@ passes setup (+13.3 ps) and hold (+4.2 ps) with no pin over its slew limit,
 inside the tiles or out.
 
 Open items remain in signoff/pending, under keys that the sign-off command
-does not judge: the ECO ran by hand as layout variants with the steps of
-`make top-eco`, which has not run end to end and holds three of the four
-rounds; the hand-off views of the top are not yet collected from the
-signed-off layout (the top's views were written by hand from the layout of
-top_eco4); the tiles' clock pins take 51 to 158 ps of slew from the top's
-tree, while the tile's views assume an ideal edge; a subband's selection
+does not judge: the signed-off layout came from four ECO rounds run by
+hand with the steps of `make top-eco`, which now runs four rounds of the
+current script as stages of their own, but whose run from the routed base
+has not yet ended; the hand-off is not collected from make's ECO variant
+(the top's views were written by hand from the layout of top_eco6); the
+tiles' clock pins take 51 to 161 ps of slew from the top's tree, while the
+tile's views assume an ideal edge, which puts the tiles' registers 14 to
+31 ps later at SS than the views give (flat timing reads the real slew and
+passes); a subband's selection
 closed by the symbol that opens it applies one symbol late; the tile's
 routed utilization is over its target and the top's placed one under it;
 the rebuilt top's global routing handed 2 gcells over by one track to
@@ -110,6 +113,7 @@ Other targets are these.
 | `make tile-final` | Takes the tile through scan, clock tree and routing to GDS |
 | `make tile-eco` | Timing repair on a copy of the routed tile |
 | `make tile-views` | Writes the routed tile's LEF and Liberty at SS, TT and FF |
+| `make tile-clock-slew` | Writes the tile's Liberty at given clock pin slews (`CLOCK_SLEWS`) and lists how far its arcs lie from the views' |
 | `make top-place` | Synthesizes, floorplans and places the top |
 | `make targets` | Latency, stage balance, fanout, utilization and SLVT share |
 | `make xcheck` | Four-state simulation of the whole block in Icarus |
@@ -117,7 +121,7 @@ Other targets are these.
 | `make power-estimate` | Power from the workload on the synthesized netlists |
 | `make flat-sta` | Timing across both levels with each tile's parasitics |
 | `make top-final` | Takes the top through clock tree and routing to GDS |
-| `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each followed by Vt swaps |
+| `make top-eco` | Repairs the routed top on its sign-off extraction in four rounds, each a stage of its own followed by Vt swaps |
 | `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
 | `make handoff` | Collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks |
