@@ -741,12 +741,14 @@ drivers of registers under 2 ps of hold slack where setup allows, and every
 top cell on a path out of a tile with under 20 ps of setup slack at SS or on
 any path with negative setup slack. The
 tile's timing model takes its clock pin without slew, while the top's tree
-brings it 51 to 161 ps at SS, so that the tiles' registers are clocked 14
+brings it 51 to 154 ps at SS, so that the tiles' registers are clocked 14
 to 31 ps later at SS than the model gives. Flat timing reads the real slew.
 
-The ECO runs in four rounds, each a stage of its own in a layout variant of
-its own, on the swapped layout of the round before and planned on the
-sign-off command's extraction of that layout. A stopped run goes on from
+The ECO runs in three rounds, each a stage of its own in a layout variant
+of its own, on the swapped layout of the round before and planned on the
+sign-off command's extraction of that layout. The second round's layout
+already meets the slack, slew and clock limits, and the third clears the
+stages still over the margins above. A stopped run goes on from
 the last finished round, and the last round's variant is the layout that
 sign-off and the hand-off read.
 

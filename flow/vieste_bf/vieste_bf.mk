@@ -176,9 +176,10 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
 # before it, routes again, and then swaps threshold voltages on the
 # extraction of its own routed result. A round repairs what the round before
 # left over its margins: the first the routed base, the later ones mostly
-# the stages whose new wire ran long. The signed-off layout took four rounds
-# (runs top_eco2 to top_eco6).
-TOP_ECO_ROUNDS     := 1 2 3 4
+# the stages whose new wire ran long. With the current script the second
+# round's layout passed sign-off's slack, slew and clock checks, and the
+# third clears the stages still over the ECO's own margins (run top_replay).
+TOP_ECO_ROUNDS     := 1 2 3
 # (numbered from 1 without gaps; round k reads round k-1)
 TOP_ECO_LAST       := $(lastword $(TOP_ECO_ROUNDS))
 TOP_ECO_EXTRACTION := build/signoff/eco_round

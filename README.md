@@ -18,7 +18,7 @@ gather and the register port.
 
 The picture is the routed tile from run tile_route (runs/README.rst), M4 in
 green and M5 in red, with its pins on the west edge. The routed top after its
-ECO (run top_eco6), with its cells coloured by unit, is in
+ECO (run top_replay), with its cells coloured by unit, is in
 `runs/vieste_bf_route.png`.
 
 ## Status
@@ -32,26 +32,24 @@ figures in runs/signoff.csv), and its views are written from the routed
 database.
 
 The top level is routed with scan, its designed clock tree and the tile's
-routed views, and repaired by a scripted ECO in four rounds, each followed
-by threshold-voltage swaps, planned on the sign-off command's own extraction
-(runs/README.rst, sections 2.17 to 2.20). The full sign-off run of that
-layout (run top_eco6, flow of 44712a0, with --record) gave **SIGNOFF PASS**:
-DRC, LVS, routing, equivalence, the RTL match, the bench, coverage and
-mutants, crossings, gate-level simulation, setup and hold in every mode and
-corner (+13.6 ps setup at SS; hold +3.7 ps at SS, +8.4 ps at TT, +4.3 ps at
-FF), slew and capacitance (worst slew 291 ps against 320 ps), the clock
-checks (clock slew and port-register skew), power (105.5 mW) and IR drop
-(1.90% on each rail against the top's 2.5%). Flat timing across both levels
-passes setup (+13.3 ps) and hold (+4.2 ps) with no pin over its slew limit,
-inside the tiles or out.
+routed views, and repaired by `make top-eco`: three scripted ECO rounds, each
+followed by threshold-voltage swaps and planned on the sign-off command's
+own extraction (runs/README.rst, sections 2.17 to 2.22). The full sign-off
+run of the layout that make built from the routed base (run top_replay,
+flow of f43a6b3, with --record) gave **SIGNOFF PASS**: DRC, LVS, routing,
+equivalence, the RTL match, the bench, coverage and mutants, crossings,
+gate-level simulation, setup and hold in every mode and corner (+19.0 ps
+setup at SS; hold +12.8 ps at SS, +8.7 ps at TT, +4.4 ps at FF), slew and
+capacitance (worst slew 294 ps against 320 ps), the clock checks (clock slew
+and port-register skew), power (105.6 mW) and IR drop (1.90% against the
+top's 2.5%). Flat timing across both levels passes setup (+27.2 ps) and
+hold (+4.4 ps) with no pin over its slew limit, inside the tiles or out.
+`make handoff` collects both levels' views from these layouts. An earlier
+layout from four rounds run by hand (run top_eco6) also gave SIGNOFF PASS.
 
 Open items remain in signoff/pending, under keys that the sign-off command
-does not judge: the signed-off layout came from four ECO rounds run by
-hand with the steps of `make top-eco`, which now runs four rounds of the
-current script as stages of their own, but whose run from the routed base
-has not yet ended; the hand-off is not collected from make's ECO variant
-(the top's views were written by hand from the layout of top_eco6); the
-tiles' clock pins take 51 to 161 ps of slew from the top's tree, while the
+does not judge: the tiles' clock pins take 51 to 154 ps of slew from the
+top's tree, while the
 tile's views assume an ideal edge, which puts the tiles' registers 14 to
 31 ps later at SS than the views give (flat timing reads the real slew and
 passes); a subband's selection
@@ -88,13 +86,13 @@ results. Figures come from the runs named, at the commit named.
 | Utilization | tile 60%, top 52% | tile 59.3% at floorplan, 68.0% routed; top 39.4% placed (missed, see signoff/pending) | targets.py on tile_route and the placed top, 923c9dc |
 | SLVT share | at most 28% | tile 0.4% routed; top 9.2% placed | targets.py on tile_route and the placed top, 923c9dc |
 | Power, whole block | none (for IR plan) | 119.7 mW at TT, estimate on synthesized netlists | make power-estimate, 7ce0263 |
-| Top setup and hold, routed | at least 0 | setup +13.6 ps SS; hold +3.7 ps SS, +8.4 ps TT, +4.3 ps FF | signoff top_eco6, flow of 44712a0 |
-| Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | worst slew 291 ps; clock checks pass | signoff top_eco6, flow of 44712a0 |
-| Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.5 mW at TT | signoff top_eco6, flow of 44712a0 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff top_eco6, flow of 44712a0 |
-| Top DRC, LVS, routing | pass | pass (141 windows), 0 router violations; top_v5 had 4 markers of M6.W.3 | signoff top_eco6, flow of 44712a0; top_v5_drc, 16bd033 |
-| Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.5%; 7.4% | targets.py route on the layout of top_eco6, flow of 44712a0 |
-| Flat timing, both levels | slack at least 0; slew 320 ps | setup +13.3 ps SS, hold +4.2 ps FF; no pin over the slew limit | make flat-sta on top_eco6, flow of 44712a0 |
+| Top setup and hold, routed | at least 0 | setup +19.0 ps SS; hold +12.8 ps SS, +8.7 ps TT, +4.4 ps FF | signoff top_replay, flow of f43a6b3 |
+| Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | worst slew 294 ps; clock checks pass | signoff top_replay, flow of f43a6b3 |
+| Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.6 mW at TT | signoff top_replay, flow of f43a6b3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff top_replay, flow of f43a6b3 (make top-eco); also top_eco6, flow of 44712a0 |
+| Top DRC, LVS, routing | pass | pass, 0 router violations; top_v5 had 4 markers of M6.W.3 | signoff top_replay, flow of f43a6b3; top_v5_drc, 16bd033 |
+| Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.4%; 7.4% | targets.py route on the layout of top_replay, flow of f43a6b3 |
+| Flat timing, both levels | slack at least 0; slew 320 ps | setup +27.2 ps SS, hold +4.4 ps FF; no pin over the slew limit | make flat-sta on top_replay, flow of f43a6b3 |
 | Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on top_eco6, flow of 44712a0 |
 
 ## Use
@@ -121,7 +119,7 @@ Other targets are these.
 | `make power-estimate` | Power from the workload on the synthesized netlists |
 | `make flat-sta` | Timing across both levels with each tile's parasitics |
 | `make top-final` | Takes the top through clock tree and routing to GDS |
-| `make top-eco` | Repairs the routed top on its sign-off extraction in four rounds, each a stage of its own followed by Vt swaps |
+| `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each a stage of its own followed by Vt swaps (about 1 h 40 min a round on 13 threads) |
 | `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
 | `make handoff` | Collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks |
