@@ -93,7 +93,7 @@ results. Figures come from the runs named, at the commit named.
 | Top DRC, LVS, routing | pass | pass, 0 router violations; top_v5 had 4 markers of M6.W.3 | signoff top_replay, flow of f43a6b3; top_v5_drc, 16bd033 |
 | Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.4%; 7.4% | targets.py route on the layout of top_replay, flow of f43a6b3 |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +27.2 ps SS, hold +4.4 ps FF; no pin over the slew limit | make flat-sta on top_replay, flow of f43a6b3 |
-| Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on top_eco6, flow of 44712a0 |
+| Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on top_replay, flow of f43a6b3 |
 
 ## Use
 
