@@ -209,7 +209,7 @@ $(TILE_VIEWS)/vbf_tile.lef: $(TILE_VIEWS)/vbf_tile_ss.lib
 	test -f $@
 
 # Models written at given clock pin slews (ps), and how far their arcs lie
-# from the views', which take an ideal edge at that pin
+# from the views' own
 CLOCK_SLEWS ?= 50 105 160
 .PHONY: tile-clock-slew
 tile-clock-slew: tile-views

@@ -43,7 +43,15 @@ set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
 # The 200 pins take every other track, so that they end below the weight
 # SRAM, whose lower edge the top places 21.6 um above the tile's.
 set broadcast [concat bc_valid [bits bc_slot 4] bc_in_band bc_close bc_discard [bits bc_data 192]]
-place_group $broadcast 1.02 0.096
+set broadcast_top [place_group $broadcast 1.02 0.096]
+
+# ----------------------------------------------------------------------------
+# Clock, between the broadcast and the SRAM
+# ----------------------------------------------------------------------------
+
+# The top's bay drivers stand in the strip below the SRAMs. A clock pin at
+# mid-height took up to 154 ps of slew at SS over the 60 um of wire up to it.
+place_group core_clk [expr {$broadcast_top + 0.5}] 0.288
 
 # ----------------------------------------------------------------------------
 # Middle: weights, facing the SRAM's rd_out pins
@@ -58,10 +66,10 @@ set rd_out_pitch 0.288
 set weight_top [place_group [bits wgt_data 128] [expr {$sram_y + $rd_out_y0}] $rd_out_pitch]
 
 # ----------------------------------------------------------------------------
-# Above the weights: shifts, clock, reset and scan
+# Above the weights: shifts, reset and scan
 # ----------------------------------------------------------------------------
 
-set control [concat [bits shift 16] core_rst_n scan_en [bits scan_in 4] [bits scan_out 4] core_clk]
+set control [concat [bits shift 16] core_rst_n scan_en [bits scan_in 4] [bits scan_out 4]]
 place_group $control [expr {$weight_top + 0.576}] 0.288
 
 # ----------------------------------------------------------------------------

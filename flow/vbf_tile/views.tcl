@@ -26,13 +26,15 @@ puts $sink $text
 close $sink
 read_sdc $copy
 
-# The clock pin takes an ideal edge unless VIEW_CLOCK_SLEW gives the slew (ps)
-# that the top delivers there. The model's arcs are scalar in the clock
-# pin's slew, so a view holds for one slew only.
+# The model's arcs are scalar in the clock pin's slew, so a view holds for
+# one slew only. The views take 40 ps, about what a bay driver of the top
+# gives over the short wire to the pin, and VIEW_CLOCK_SLEW sets another.
+set clock_slew 40
 if {[info exists ::env(VIEW_CLOCK_SLEW)] && $::env(VIEW_CLOCK_SLEW) ne ""} {
-  set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports core_clk]
-  puts "views: clock pin slew $::env(VIEW_CLOCK_SLEW) ps"
+  set clock_slew $::env(VIEW_CLOCK_SLEW)
 }
+set_input_transition $clock_slew [get_ports core_clk]
+puts "views: clock pin slew $clock_slew ps"
 
 # Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
