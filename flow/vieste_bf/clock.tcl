@@ -231,7 +231,7 @@ utl::info FLW 958 "Leaf balance: $moved clock gates moved up their tree, $padded
 # Tile pins of a bay, their mean arrival, and the mean register arrival of
 # each of its regions
 proc vbf_bay_arrivals {bay} {
-  set net [[ord::get_db_block] findNet clock_bay$bay]
+  set net [[ord::get_db_block] findNet clock_bay${bay}_tile_pins]
   set tiles {}
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "vbf_tile"} {
@@ -296,7 +296,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
     set count [expr {int(round($before_tile / $step))}]
     if {$count > 0} {
-      vbf_delay [lindex [vbf_bay_arrivals $bay] 2] $count clock_bay${bay}_tiles
+      vbf_delay clock_bay${bay}_tile_driver/A $count clock_bay${bay}_tiles
       incr inserted $count
     }
   }
@@ -481,7 +481,10 @@ foreach entry $::vbf_sram_pins {
   } else {
     # The buffer and its wires add their own delay, so the choice is made
     # again with what the first one measured
-    set nets [vbf_tree_nets clock_bay$bay]
+    set nets [lmap net [vbf_tree_nets clock_bay$bay] {
+      if {[$net getName] eq "clock_bay${bay}_tile_pins"} { continue }
+      set net
+    }]
     set aim $want
     for {set round 0} {$round < 3} {incr round} {
       set source [vbf_pick_net $nets [expr {$aim - 15.0}]]

@@ -269,11 +269,26 @@ for {set bay 0} {$bay < 5} {incr bay} {
   lappend ::vbf_bay_nets clock_bay$bay
 
   # Tiles take the bay's clock first, ahead of the registers by about their
-  # own insertion delay (balanced after the tree is built)
+  # own insertion delay (balanced after the tree is built). Their pins hang
+  # on a driver of their own just below them, because on the bay net they
+  # shared the wire up to the north strip and read 52 to 132 ps of slew at SS.
+  set pins {}
   foreach iterm $tile_pins {
     if {[vbf_inst_bay [$iterm getInst]] == $bay} {
-      $iterm connect $net
+      lappend pins $iterm
     }
+  }
+  if {[llength $pins]} {
+    set pin_y [[lindex $pins 0] getBBox]
+    set tile_driver [vbf_new_inst BUFx16f_ASAP7_75t_L clock_bay${bay}_tile_driver $x \
+      [expr {[$pin_y yMin] - 4 * $row}]]
+    [$tile_driver findITerm A] connect $net
+    set tile_net [odb::dbNet_create $block clock_bay${bay}_tile_pins]
+    [$tile_driver findITerm Y] connect $tile_net
+    foreach iterm $pins {
+      $iterm connect $tile_net
+    }
+    lappend ::vbf_bay_nets clock_bay${bay}_tile_pins
   }
 
   # Register taps, one for each region of the bay
