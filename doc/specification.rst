@@ -620,7 +620,9 @@ The sample ports are placed at the centre of the south edge, the beam ports at
 the centre of the north edge, and the weight, register and scan ports on the
 west edge. A tile's pin edge carries the broadcast in its south part, the
 weights in the middle facing the SRAM pins, and the beams and energy sums in
-its north part. Tiles route signals on M1 to M5 and the top up to M7, with the
+its north part. Its clock pin lies just above the broadcast, 20.7 um from the
+tile's lower edge, level with the strip below the SRAMs, where each bay's
+clock driver stands. Tiles route signals on M1 to M5 and the top up to M7, with the
 long buses over the tiles on M6 and M7 and their buffers in the bays. M8 and M9
 carry power only.
 
@@ -630,10 +632,12 @@ carry power only.
 The core clock enters at the south centre. A designed trunk on M6 and M7 runs
 from the centre bay to the five bays. Its wires are three tracks wide with the
 wide-wire spacing of 72 nm, because the deck forbids M6 and M7 wires whose
-width is an even multiple of the minimum (M6.W.3, M7.W.3). The clock step
-builds them at double width, and the ECO of section 8.6 widens them. Each bay
-drives its tiles' clock pins and a local tree. The top's tree
-balances against the tile's insertion delay from the tile's Liberty.
+width is an even multiple of the minimum (M6.W.3, M7.W.3). Each bay's driver
+stands in the strip below the SRAMs and feeds the bay's register taps and a
+driver of the tiles' own, a few rows below the tiles' clock pins, which
+drives those pins alone. The top's tree balances against the tile's
+insertion delay from the tile's Liberty, which is written for 40 ps of slew
+at the clock pin.
 ``cfg_clk`` has a small tree at the west end.
 
 The SRAM clock pins hang on the register tree at a tap about 50 ps ahead of the
@@ -740,9 +744,9 @@ drivers of clock pins over 60 ps and of cell pins over 310 ps at SS, leaf
 drivers of registers under 2 ps of hold slack where setup allows, and every
 top cell on a path out of a tile with under 20 ps of setup slack at SS or on
 any path with negative setup slack. The
-tile's timing model takes its clock pin without slew, while the top's tree
-brings it 51 to 154 ps at SS, so that the tiles' registers are clocked 14
-to 31 ps later at SS than the model gives. Flat timing reads the real slew.
+step on paths out of the tiles was added when the tile's model took an
+ideal edge at its clock pin, while the tree brought 51 to 154 ps there.
+Flat timing reads the real slew.
 
 The ECO runs in three rounds, each a stage of its own in a layout variant
 of its own, on the swapped layout of the round before and planned on the

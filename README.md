@@ -47,11 +47,21 @@ hold (+4.4 ps) with no pin over its slew limit, inside the tiles or out.
 `make handoff` collects both levels' views from these layouts. An earlier
 layout from four rounds run by hand (run top_eco6) also gave SIGNOFF PASS.
 
+The flow in this repository has since changed in three places, and the
+layouts above were built by the flow of f43a6b3. The tile's clock pin now
+lies level with the strip below the SRAMs, each bay drives its tiles' clock
+pins from a driver of their own, the tile's views are written for 40 ps of
+slew at that pin, and the clock step builds the trunk at the width that the
+ECO used to set (runs/README.rst, section 2.23). `make signoff`, the one
+command that rebuilds both levels and signs them off, has not yet completed
+on this flow. No run of it has completed on an earlier flow either: the
+layouts above were built and signed off stage by stage.
+
 Open items remain in signoff/pending, under keys that the sign-off command
-does not judge: the tiles' clock pins take 51 to 154 ps of slew from the
-top's tree, while the
-tile's views assume an ideal edge, which puts the tiles' registers 14 to
-31 ps later at SS than the views give (flat timing reads the real slew and
+does not judge: on the layout of top_replay the tiles' clock pins take 51
+to 154 ps of slew from the top's tree, while the tile's views it was timed
+with assume an ideal edge, which puts the tiles' registers 14 to 31 ps
+later at SS than the views give (flat timing reads the real slew and
 passes); a subband's selection
 closed by the symbol that opens it applies one symbol late; the tile's
 routed utilization is over its target and the top's placed one under it;
