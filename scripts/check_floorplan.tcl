@@ -138,7 +138,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Broadcast below the weights, which keep the SRAM read port's 0.288 um
-# pitch, then shifts, clock, reset and scan, and the beams in the north third
+# pitch, the clock between them, then shifts, reset and scan, and the beams
+# in the north third
 set weight_low  [dict get $pin_y {wgt_data[0]}]
 set weight_high [dict get $pin_y {wgt_data[127]}]
 set bad_pitch {}
@@ -146,10 +147,15 @@ for {set bit 1} {$bit < 128} {incr bit} {
   set step [expr {[dict get $pin_y "wgt_data\[$bit\]"] - [dict get $pin_y "wgt_data\[[expr {$bit - 1}]\]"]}]
   if {abs($step - 0.288) > 0.001} { lappend bad_pitch "wgt_data\[$bit\]" }
 }
+set broadcast_high 0.0
+dict for {name y} $pin_y {
+  if {[regexp {^bc_} $name]} { set broadcast_high [expr {max($broadcast_high, $y)}] }
+}
 dict for {name y} $pin_y {
   set part [expr {int(3 * $y / $height)}]
   if {[regexp {^bc_} $name] && $y >= $weight_low} { lappend wrong_part $name }
-  if {[regexp {^(shift|scan_|core_)} $name] && ($y <= $weight_high || $part == 2)} { lappend wrong_part $name }
+  if {$name eq "core_clk" && ($y <= $broadcast_high || $y >= $weight_low)} { lappend wrong_part $name }
+  if {[regexp {^(shift|scan_|core_rst)} $name] && ($y <= $weight_high || $part == 2)} { lappend wrong_part $name }
   if {[regexp {^(beam_|esum_)} $name] && $part != 2} { lappend wrong_part $name }
 }
 check [expr {![llength $wrong_edge]}]  "pins on the west edge ([llength $wrong_edge] elsewhere: [lrange $wrong_edge 0 4])"
