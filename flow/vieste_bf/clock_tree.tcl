@@ -245,16 +245,16 @@ foreach {arm near far} {west 1 0 east 3 4} {
   dict set feeds $far $net
 }
 
-# Three tracks wide, with the wide-wire spacing, because the deck forbids M6
-# and M7 wires whose width is an even multiple of the minimum (M6.W.3, M7.W.3)
+# Double width and spacing while the top is routed. At three tracks with the
+# wide-wire spacing, which the deck needs (M6.W.3, M7.W.3), global routing
+# ended with 1,158 gcells over, on rows over the tile pairs in the south
+# strip, so the ECO widens the trunk once the rest is routed.
 set tech [ord::get_db_tech]
 set widths {}
-set spacings {}
 foreach layer {M6 M7} {
-  lappend widths $layer [expr {3.0 * [[$tech findLayer $layer] getWidth] / $dbu}]
-  lappend spacings $layer 0.072
+  lappend widths $layer [expr {2.0 * [[$tech findLayer $layer] getWidth] / $dbu}]
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+create_ndr -name clock_trunk -width $widths -spacing $widths
 
 set ::vbf_bay_nets {}
 set ::vbf_tap_nets {}

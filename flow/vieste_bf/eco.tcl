@@ -384,6 +384,23 @@ utl::info FLW 971 "Clock leaves: $copies drivers copied to the far half of their
 # wire reads about 50 ohm and 0.5 fF a micron with the grid around it. Pins
 # of one bay that spread over more than 40 um of rows are split into groups,
 # each behind a buffer at its centre.
+#
+# The deck forbids M6 and M7 wires of an even multiple of the minimum width
+# (M6.W.3, M7.W.3), which the clock trunk's double width broke at its wire
+# ends. The trunk is three tracks wide here, with the wide-wire spacing of
+# 72 nm, and is routed again.
+set tech [ord::get_db_tech]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach layer {M6 M7} {
+  set rule [$trunk_rule getLayerRule [$tech findLayer $layer]]
+  $rule setWidth [expr {3 * [[$tech findLayer $layer] getWidth]}]
+  $rule setSpacing [expr {int(0.072 * $dbu)}]
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $trunk_rule} {
+    dict set changed [$net getName] $net
+  }
+}
 
 # Rows exist only in the bays, and beside the SRAMs only in bay 0's west
 # strip and bay 3's middle: a repeater meant for the SRAM band sat up to
