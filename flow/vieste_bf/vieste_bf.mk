@@ -155,8 +155,14 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.sum
 	$(TOP_ORFS) do-cts
 	touch $@
 
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
-	$(TOP_ORFS) do-route
+# Global and detailed routing are stamped apart, so that a stopped run goes
+# on from the detailed route
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
+	$(TOP_ORFS) do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done $(TOP_STAMPS)/route.sum
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The chain file is traced again from the final database, repair buffers
