@@ -632,7 +632,10 @@ carry power only.
 The core clock enters at the south centre. A designed trunk on M6 and M7 runs
 from the centre bay to the five bays. Its wires are three tracks wide with the
 wide-wire spacing of 72 nm, because the deck forbids M6 and M7 wires whose
-width is an even multiple of the minimum (M6.W.3, M7.W.3). Each bay's driver
+width is an even multiple of the minimum (M6.W.3, M7.W.3). The clock step
+builds them at double width and spacing, and the ECO of section 8.6 widens
+them once the rest is routed, because global routing could not place the
+three-track trunk over the tile pairs beside the broadcast. Each bay's driver
 stands in the strip below the SRAMs and feeds the bay's register taps and a
 driver of the tiles' own, a few rows below the tiles' clock pins, which
 drives those pins alone. The top's tree balances against the tile's

@@ -50,9 +50,8 @@ layout from four rounds run by hand (run top_eco6) also gave SIGNOFF PASS.
 The flow in this repository has since changed in three places, and the
 layouts above were built by the flow of f43a6b3. The tile's clock pin now
 lies level with the strip below the SRAMs, each bay drives its tiles' clock
-pins from a driver of their own, the tile's views are written for 40 ps of
-slew at that pin, and the clock step builds the trunk at the width that the
-ECO used to set (runs/README.rst, section 2.23). `make signoff`, the one
+pins from a driver of their own, and the tile's views are written for 40 ps
+of slew at that pin (runs/README.rst, section 2.23). `make signoff`, the one
 command that rebuilds both levels and signs them off, has not yet completed
 on this flow. No run of it has completed on an earlier flow either: the
 layouts above were built and signed off stage by stage.
