@@ -26,10 +26,12 @@ ECO (run top_replay), with its cells coloured by unit, is in
 Both levels give SIGNOFF PASS from the sign-off command. The RTL, the
 reference model and the testbench are complete and pass, and the RTL is
 frozen at commit 923c9dc (specification, section 8.5). The tile `vbf_tile`
-is scan-inserted, routed and **signed off**: a full `signoff run` gave
-SIGNOFF PASS on the frozen RTL (run vbf_tile, commit 0eb5fd6, with its
-figures in runs/signoff.csv), and its views are written from the routed
-database.
+is scan-inserted, routed and **signed off**: the tile of the current flow,
+with its clock pin beside the top's bay drivers, gave SIGNOFF PASS in a full
+`signoff run` with --record (run tile_pin, tile flow of d11e03b, figures in
+runs/signoff.csv), and its views are written from the routed database. The
+top's signed-off layouts below hold the tile of the earlier flow, which gave
+SIGNOFF PASS in run vbf_tile (commit 0eb5fd6).
 
 The top level is routed with scan, its designed clock tree and the tile's
 routed views, and repaired by `make top-eco`: three scripted ECO rounds, each
@@ -83,9 +85,9 @@ results. Figures come from the runs named, at the commit named.
 | Tile cells | estimate 27,000 | 20,424 placed | tile_place_final, a64b53f |
 | Top cells (own) | estimate 17,000 | 19,172 placed with scan | targets.py on the placed top, 923c9dc |
 | Tile setup at placement | at least -50 ps | +159 ps | tile_place_final, a64b53f |
-| Tile setup and hold, routed | at least 0 | +81.1 ps SS, +11.6 ps FF | signoff tile_full, 10abcbf |
-| Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.126%; 6.32 mW at TT | signoff tile_full, 10abcbf |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | signoff vbf_tile, 0eb5fd6 (tile flow of 10abcbf) |
+| Tile setup and hold, routed | at least 0 | +106.2 ps SS, +10.8 ps FF | signoff tile_pin, tile flow of d11e03b |
+| Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.119%; 6.30 mW at TT | signoff tile_pin, tile flow of d11e03b |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed | signoff tile_pin with --record, tile flow of d11e03b; the tile inside top_replay: vbf_tile, 0eb5fd6 (tile flow of 10abcbf) |
 | Top setup at placement | at least -50 ps | +13.2 ps with scan (ideal clocks) | top_place, 923c9dc |
 | Top clock tree | setup and hold met; R12 hold buffers on SRAM inputs | -4.2 ps SS, +2.2 ps FF (flow estimate), 3,193 hold buffers, none on an SRAM input | top_cts2, 188879b |
 | Stage balance, tile (placed) | 650 to 950 ps per stage | MUL 700, ACC 669, RND 690, SQR 704, NRG 731 ps | targets.py on tile_place_final, a64b53f |
