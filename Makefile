@@ -379,6 +379,10 @@ handoff-vieste_bf:
 # unless all steps passed and both levels gave SIGNOFF PASS.
 SIGNOFF_OUT  := build/signoff
 
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv,
+# after a change that moves them, in place of checking them against it
+SIGNOFF_FLAGS ?=
+
 # Make is named through a variable, so that make -n prints this recipe and
 # runs none of it. A recipe line that names it directly runs even under -n.
 SIGNOFF_MAKE  = $(MAKE) --no-print-directory
@@ -391,7 +395,7 @@ signoff:
 	record() { summary+=("$$(printf '%-14s %s' "$$1" "$$2")"); if [[ $$2 != pass ]]; then status=1; fi; }; \
 	step() { local name=$$1; shift; if "$$@"; then record $$name pass; else record $$name FAIL; return 1; fi; }; \
 	level() { local name=$$1; shift; \
-	  signoff run -j $(NUM_CORES) signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name "$$@" 2>&1 | tee $(SIGNOFF_OUT)/$$name.log || :; \
+	  signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name "$$@" 2>&1 | tee $(SIGNOFF_OUT)/$$name.log || :; \
 	  if grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$name.log; then record $$name pass; \
 	  else record $$name "$$(grep '^SIGNOFF' $(SIGNOFF_OUT)/$$name.log | tail -n 1)"; fi; }; \
 	\

@@ -133,7 +133,7 @@ Other targets are these.
 | `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each a stage of its own followed by Vt swaps (about 1 h 40 min a round on 13 threads) |
 | `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
 | `make handoff` | Collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
-| `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks |
+| `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks; `SIGNOFF_FLAGS=--record` records the levels' figures after a change that moves them |
 
 The reference model `model/vbf_model.py` is a bit-exact transaction model of
 the block. `python3 model/gen_cases.py` writes the ten bench cases into
