@@ -23,7 +23,8 @@ ECO (run top_replay), with its cells coloured by unit, is in
 
 ## Status
 
-Both levels give SIGNOFF PASS from the sign-off command. The RTL, the
+Both levels have layouts that give SIGNOFF PASS from the sign-off command,
+but no single `make signoff` run has yet done so (below). The RTL, the
 reference model and the testbench are complete and pass, and the RTL is
 frozen at commit 923c9dc (specification, section 8.5). The tile `vbf_tile`
 is scan-inserted, routed and **signed off**: the tile of the current flow,
@@ -55,8 +56,12 @@ lies level with the strip below the SRAMs, each bay drives its tiles' clock
 pins from a driver of their own, and the tile's views are written for 40 ps
 of slew at that pin (runs/README.rst, section 2.23). `make signoff`, the one
 command that rebuilds both levels and signs them off, has not yet completed
-on this flow. No run of it has completed on an earlier flow either: the
-layouts above were built and signed off stage by stage.
+on this flow: a run from a clean checkout built the tile (signed off as run
+tile_pin) and the top through global routing, and the top's detailed
+routing, ECO rounds and sign-off are still to run. No run of it has
+completed on an earlier flow either, so the design is not yet signed off in
+the sense of one such run; the layouts above were built and signed off
+stage by stage.
 
 Open items remain in signoff/pending, under keys that the sign-off command
 does not judge: on the layout of top_replay the tiles' clock pins take 51
@@ -66,8 +71,9 @@ later at SS than the views give (flat timing reads the real slew and
 passes); a subband's selection
 closed by the symbol that opens it applies one symbol late; the tile's
 routed utilization is over its target and the top's placed one under it;
-the rebuilt top's global routing handed 2 gcells over by one track to
-detailed routing; and the hold buffer count.
+the top's global routing hands gcells over by one track to detailed
+routing (2 on the base of top_replay, 6 on the current flow); and the hold
+buffer count.
 
 ## Targets
 
