@@ -182,7 +182,12 @@ def utilization(label, top, database):
 
 def main():
     os.makedirs(OUT, exist_ok=True)
-    stages = sys.argv[1:] or ["latency", "synth", "place", "route"]
+    known = ["latency", "synth", "place", "route"]
+    stages = sys.argv[1:] or known
+    unknown = [stage for stage in stages if stage not in known]
+    if unknown:
+        print(f"usage: targets.py [{' | '.join(known)}] ...; unknown: {' '.join(unknown)}", file=sys.stderr)
+        return 2
     tile = os.path.join(ROOT, "build", "vbf_tile", "results", "asap7", "vbf_tile", "base")
     top = os.path.join(ROOT, "build", "vieste_bf", "results", "asap7", "vieste_bf", os.environ.get("TOP_VARIANT", "base"))
     if "latency" in stages:
