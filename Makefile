@@ -411,7 +411,7 @@ signoff:
 	level vbf_tile; \
 	level vieste_bf -D layout=$(TOP_HANDOFF_VARIANT); \
 	\
-	step targets python3 scripts/targets.py latency synth place route || :; \
+	step targets env TOP_ROUTE_VARIANT=$(TOP_HANDOFF_VARIANT) python3 scripts/targets.py latency synth place route || :; \
 	step scan-sim $(SIGNOFF_MAKE) scan-sim CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) || :; \
 	step xcheck $(SIGNOFF_MAKE) xcheck || :; \
 	step flat-sta $(SIGNOFF_MAKE) flat-sta CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) || :; \

@@ -204,7 +204,8 @@ def main():
     if "route" in stages:
         stage_balance("tile_route", os.path.join(tile, "6_final.odb"), os.path.join(tile, "6_final.spef"))
         utilization("tile_route", "vbf_tile", os.path.join(tile, "6_final.odb"))
-        utilization("top_route", "vieste_bf", os.path.join(top, "6_final.odb"))
+        routed = os.path.join(os.path.dirname(top), os.environ.get("TOP_ROUTE_VARIANT", os.path.basename(top)))
+        utilization("top_route", "vieste_bf", os.path.join(routed, "6_final.odb"))
 
     width = max(len(row[0]) for row in results)
     failed = 0
