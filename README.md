@@ -56,9 +56,11 @@ lies level with the strip below the SRAMs, each bay drives its tiles' clock
 pins from a driver of their own, and the tile's views are written for 40 ps
 of slew at that pin (runs/README.rst, section 2.23). `make signoff`, the one
 command that rebuilds both levels and signs them off, has not yet completed
-on this flow: a run from a clean checkout built the tile (signed off as run
-tile_pin) and the top through global routing, and the top's detailed
-routing, ECO rounds and sign-off are still to run. No run of it has
+on this flow: a run from a clean checkout of 46c2a1b built the tile (signed
+off as run tile_pin) and the top through detailed routing, which ended with
+no violation, setup +15.9 ps at SS and the tiles' clock pins at 20 to 42 ps
+of slew (run top_make_route, runs/README.rst section 2.26). Its ECO rounds,
+views and sign-off runs had not ended when these figures were recorded. No run of it has
 completed on an earlier flow either, so the design is not yet signed off in
 the sense of one such run; the layouts above were built and signed off
 stage by stage.
@@ -73,7 +75,10 @@ closed by the symbol that opens it applies one symbol late; the tile's
 routed utilization is over its target and the top's placed one under it;
 the top's global routing hands gcells over by one track to detailed
 routing (2 on the base of top_replay, 6 on the current flow); and the hold
-buffer count.
+buffers of both levels' clock tree stages (2,537 in each tile, 3,314 at the
+top), most of them on scan shift paths between leaves of the tree, which
+restitching the chains leaf by leaf would cut by about 1,000 a tile and
+1,300 at the top (runs/README.rst, section 2.25).
 
 ## Targets
 
