@@ -59,8 +59,11 @@ command that rebuilds both levels and signs them off, has not yet completed
 on this flow: a run from a clean checkout of 46c2a1b built the tile (signed
 off as run tile_pin) and the top through detailed routing, which ended with
 no violation, setup +15.9 ps at SS and the tiles' clock pins at 20 to 42 ps
-of slew (run top_make_route, runs/README.rst section 2.26). Its ECO rounds,
-views and sign-off runs had not ended when these figures were recorded. No run of it has
+of slew (run top_make_route, runs/README.rst section 2.26). After its second
+ECO round, sign-off's extraction read setup -6.1 ps on an input path that
+two hold buffers of that round lengthen (runs/README.rst, section 2.26);
+its third round, views and sign-off runs had not ended when these figures
+were recorded. No run of it has
 completed on an earlier flow either, so the design is not yet signed off in
 the sense of one such run; the layouts above were built and signed off
 stage by stage.
