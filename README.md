@@ -59,11 +59,12 @@ command that rebuilds both levels and signs them off, has not yet completed
 on this flow: a run from a clean checkout of 46c2a1b built the tile (signed
 off as run tile_pin) and the top through detailed routing, which ended with
 no violation, setup +15.9 ps at SS and the tiles' clock pins at 20 to 42 ps
-of slew (run top_make_route, runs/README.rst section 2.26). After its second
-ECO round, sign-off's extraction read setup -6.1 ps on an input path that
-two hold buffers of that round lengthen (runs/README.rst, section 2.26);
-its third round, views and sign-off runs had not ended when these figures
-were recorded. No run of it has
+of slew (run top_make_route, runs/README.rst section 2.26). Its three ECO
+rounds routed clean, and on sign-off's extraction the last one reads setup
+-2.6 ps at SS on one input path that two hold buffers of the second round
+lengthen, with hold +3.1 ps (runs/README.rst, section 2.26). The views and
+the sign-off runs of that layout had not run when these figures were
+recorded. No run of it has
 completed on an earlier flow either, so the design is not yet signed off in
 the sense of one such run; the layouts above were built and signed off
 stage by stage.
