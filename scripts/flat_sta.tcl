@@ -162,6 +162,32 @@ puts "\n==== Pins over their slew limit at $corner"
 report_check_types -max_slew -violators -digits 1
 set slew_misses [sta::max_slew_violation_count]
 
+# Endpoints at the top behind a tile output, with their slack under
+# FLAT_TABLE_LIMIT, for the top's ECO. The file is written whole or not at
+# all.
+if {[info exists ::env(FLAT_TABLE)] && $::env(FLAT_TABLE) ne ""} {
+  set limit 30
+  if {[info exists ::env(FLAT_TABLE_LIMIT)] && $::env(FLAT_TABLE_LIMIT) ne ""} {
+    set limit $::env(FLAT_TABLE_LIMIT)
+  }
+  set rows 0
+  set partial $::env(FLAT_TABLE).partial
+  set table [open $partial w]
+  puts $table "# endpoint\t$check slack at $corner (ps), paths out of the tiles under $limit ps"
+  foreach path [find_timing_paths -path_delay $side -through $tile_outputs -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $limit] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[regexp {^u_tile[0-7]/} $end]} {
+      continue
+    }
+    puts $table [format "%s\t%.1f" $end [get_property $path slack]]
+    incr rows
+  }
+  close $table
+  file rename -force $partial $::env(FLAT_TABLE)
+  puts "Table of $rows endpoints out of the tiles under $limit ps: $::env(FLAT_TABLE)"
+}
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------

@@ -234,6 +234,62 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Paths out of the tiles
+# ----------------------------------------------------------------------------
+
+# The tile's views are written for one clock pin slew, 40 ps, while the top
+# brings about 20 ps at FF. The tile then launches earlier than its FF view
+# says, and flat timing at FF read -1.2 ps of hold into u_gather where
+# sign-off read +6.6 ps (run top_make_signoff). Each endpoint that flat
+# timing of this layout puts under the target gets a buffer beside its pin,
+# when its setup slack at SS can pay for it.
+set flat_target $::env(ECO_FLAT_HOLD_TARGET)
+set flat_table  $::env(ECO_FLAT_TABLE)
+if {![file exists $flat_table]} {
+  utl::error FLW 990 "No flat timing table at $flat_table."
+}
+set ends_by_name {}
+set in [open $flat_table]
+while {[gets $in line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line \t] end slack
+  if {![regexp {^(.+)/([A-Za-z0-9]+)$} $end -> owner pin_name] || ![string is double -strict $slack]} {
+    utl::error FLW 991 "Unreadable line in $flat_table: $line"
+  }
+  if {$slack < $flat_target} {
+    dict set ends_by_name $owner [list $pin_name $slack]
+  }
+}
+close $in
+
+set hold_plans {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![dict exists $ends_by_name $name]} {
+    continue
+  }
+  lassign [dict get $ends_by_name $name] pin_name slack
+  set iterm [$inst findITerm $pin_name]
+  set pin [get_pins [$inst getName]/$pin_name]
+  set setup [get_property $pin slack_max]
+  if {$setup < 100.0} {
+    utl::warn FLW 992 [format "%s/%s: flat hold %.1f ps, setup %.1f ps at SS, no buffer." $name $pin_name $slack $setup]
+    continue
+  }
+  set box [$inst getBBox]
+  lappend hold_plans [list [[$iterm getNet] getName] [list $pin] \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  utl::info FLW 993 [format "%s/%s: flat hold %.1f ps at FF, setup %.1f ps at SS, a buffer at its pin." \
+    $name $pin_name $slack $setup]
+  dict unset ends_by_name $name
+}
+if {[dict size $ends_by_name]} {
+  utl::error FLW 994 "Flat timing endpoints not in the layout: [dict keys $ends_by_name]"
+}
+
+# ----------------------------------------------------------------------------
 # Removal and routing
 # ----------------------------------------------------------------------------
 
@@ -274,7 +330,14 @@ foreach plan $port_plans {
     -net_name port_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   dict set joined $name [$block findNet $name]
 }
-if {[llength $port_plans]} {
+foreach plan $hold_plans {
+  lassign $plan name loads x y
+  insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -buffer_name flat_hold \
+    -net_name flat_hold_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  dict set joined $name [$block findNet $name]
+}
+utl::info FLW 995 "[llength $hold_plans] buffers for flat hold, [llength $port_plans] beside input ports."
+if {[llength $port_plans] + [llength $hold_plans]} {
   set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -132,7 +132,7 @@ $(TOP_STAMPS)/eco.sum: $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_swap.tcl FORCE
 	$(content_sum)
 
 $(TOP_STAMPS)/eco_recover.sum: STAGE_SETTINGS = $(TOP_RECOVER_SETTINGS)
-$(TOP_STAMPS)/eco_recover.sum: $(TOP_FLOW)/eco_recover.tcl FORCE
+$(TOP_STAMPS)/eco_recover.sum: $(TOP_FLOW)/eco_recover.tcl scripts/flat_sta.tcl FORCE
 	$(content_sum)
 
 # ----------------------------------------------------------------------------
@@ -233,21 +233,33 @@ $(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round))))
 # second round's hold repair timed its new buffers without wire, and two of
 # them cost the weight port's valid input 43 ps against a 10 ps miss (run
 # top_make_recover). An input port's net over 290 ps gets a buffer beside
-# its port, since the rounds leave port nets alone. The timing tables come
-# from a sign-off extraction of
-# the last round after its swaps, and the step ends with the rounds' own
-# threshold-voltage swaps on the extraction of its routed result.
+# its port, since the rounds leave port nets alone. An endpoint behind a
+# tile output under 10 ps of hold in flat timing at FF gets a buffer beside
+# its pin, since the tile's FF view assumes a slower clock pin than the top
+# gives. The timing tables come from a sign-off extraction of the last round
+# after its swaps, and the step ends with the rounds' own threshold-voltage
+# swaps on the extraction of its routed result.
 TOP_RECOVER          := $(TOP_WORK)/results/asap7/vieste_bf/eco_recover
 TOP_RECOVER_SOURCE   := $(TOP_WORK)/results/asap7/vieste_bf/eco_r$(TOP_ECO_LAST)
-TOP_RECOVER_SETTINGS := ECO_SETUP_TARGET=10 ECO_HOLD_MARGIN=10
+TOP_RECOVER_SETTINGS := ECO_SETUP_TARGET=10 ECO_HOLD_MARGIN=10 ECO_FLAT_HOLD_TARGET=10
+TOP_RECOVER_FLAT     := $(TOP_RECOVER)/flat
 
 $(TOP_STAMPS)/eco_recover.done: $(TOP_STAMPS)/eco_round$(TOP_ECO_LAST).done $(TOP_STAMPS)/eco_recover.sum
 	rm -rf $(TOP_RECOVER)
 	mkdir -p $(TOP_RECOVER)
 	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml -D layout=eco_r$(TOP_ECO_LAST) --only parasitics \
 	  --out $(TOP_ECO_EXTRACTION)$(TOP_ECO_LAST)_final
+	mkdir -p $(TOP_RECOVER_FLAT)
+	$(call write_netlist,$(TOP_RECOVER_SOURCE)/6_final.odb,$(TOP_RECOVER_FLAT)/vieste_bf.v,eco_recover)
+	$(call write_netlist,$(TILE_RESULTS)/6_final.odb,$(TOP_RECOVER_FLAT)/vbf_tile.v,eco_recover)
+	FLAT_CORNER=FF FLAT_TOP_NETLIST=$(TOP_RECOVER_FLAT)/vieste_bf.v FLAT_TILE_NETLIST=$(TOP_RECOVER_FLAT)/vbf_tile.v \
+	  FLAT_SDC=constraints/vieste_bf_func.sdc FLAT_TOP_SPEF=$(TOP_RECOVER_SOURCE)/6_final.spef \
+	  FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef FLAT_TABLE=$(TOP_RECOVER_FLAT)/hold_ff.tsv \
+	  sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_sta.tcl > $(TOP_RECOVER_FLAT)/flat_ff.log 2>&1 || :
+	@test -f $(TOP_RECOVER_FLAT)/hold_ff.tsv || { tail -5 $(TOP_RECOVER_FLAT)/flat_ff.log; \
+	  echo "FAIL eco_recover: flat timing wrote no table"; exit 1; }
 	$(TOP_ORFS) FLOW_VARIANT=eco_recover run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_recover.tcl) \
-	  RUN_LOG_NAME_STEM=eco_recover $(TOP_RECOVER_SETTINGS) \
+	  RUN_LOG_NAME_STEM=eco_recover $(TOP_RECOVER_SETTINGS) ECO_FLAT_TABLE=$(abspath $(TOP_RECOVER_FLAT))/hold_ff.tsv \
 	  ECO_SOURCE=$(abspath $(TOP_RECOVER_SOURCE)) ECO_TARGET=$(abspath $(TOP_RECOVER)) \
 	  ECO_SPEF=$(abspath $(TOP_ECO_EXTRACTION)$(TOP_ECO_LAST)_final)/parasitics \
 	  ECO_TIMING=$(abspath $(TOP_ECO_EXTRACTION)$(TOP_ECO_LAST)_final)/timing
