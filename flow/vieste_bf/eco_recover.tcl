@@ -237,12 +237,14 @@ foreach bterm [$block getBTerms] {
 # Paths out of the tiles
 # ----------------------------------------------------------------------------
 
-# The tile's views are written for one clock pin slew, 40 ps, while the top
-# brings about 20 ps at FF. The tile then launches earlier than its FF view
-# says, and flat timing at FF read -1.2 ps of hold into u_gather where
-# sign-off read +6.6 ps (run top_make_signoff). Each endpoint that flat
-# timing of this layout puts under the target gets a buffer beside its pin,
-# when its setup slack at SS can pay for it.
+# The tile's Liberty model has one clock-to-output delay an arc, from its
+# late path at one clock pin slew. At FF the tile's beam_data[31] reads
+# 196.9 ps there against 191.8 ps on its early path, 182.2 ps with the
+# early derate, so sign-off's hold at the top reads the tiles' outputs
+# late. Flat timing at FF read -1.2 ps into u_gather where sign-off read
+# +6.6 ps (run top_make_signoff). Each endpoint that flat timing of this
+# layout puts under the target gets a buffer beside its pin, when its setup
+# slack at SS can pay for it.
 set flat_target $::env(ECO_FLAT_HOLD_TARGET)
 set flat_table  $::env(ECO_FLAT_TABLE)
 if {![file exists $flat_table]} {

@@ -235,8 +235,8 @@ $(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round))))
 # top_make_recover). An input port's net over 290 ps gets a buffer beside
 # its port, since the rounds leave port nets alone. An endpoint behind a
 # tile output under 10 ps of hold in flat timing at FF gets a buffer beside
-# its pin, since the tile's FF view assumes a slower clock pin than the top
-# gives. The timing tables come from a sign-off extraction of the last round
+# its pin, since the tile's Liberty model gives each output its late delay.
+# The timing tables come from a sign-off extraction of the last round
 # after its swaps, and the step ends with the rounds' own threshold-voltage
 # swaps on the extraction of its routed result.
 TOP_RECOVER          := $(TOP_WORK)/results/asap7/vieste_bf/eco_recover
