@@ -107,8 +107,29 @@ and change with the final routing.
 6 Views
 =======
 
-The tile's views are built by ``make tile-views`` from the routed tile: an
-abstract LEF, Liberty models at SS, TT and FF written one corner at a time,
-GDS and the netlist. The top's own views are not built yet, because the top
-is not routed. The macro is not signed off, and the open items are listed in
-the project's pending file.
+``make handoff`` collects the views of both levels from the layouts that
+sign-off reads: GDS, abstract LEF, Liberty models at SS, TT and FF, the
+netlist, the SPEF and the constraints of both modes. Each Liberty model is
+written in a session of its own corner, from the functional constraints
+without a driving cell on the ports.
+
+A Liberty model gives each arc one delay at its corner, so it cannot tell
+a macro's early path from its late one. The following table compares the
+FF models with the early and late paths of the layouts of make signoff at
+b90559e, without derate and with 4 fF on the output.
+
+=========================== ============ ============ ============
+Arc at FF                   Early (ps)   Late (ps)    Model (ps)
+=========================== ============ ============ ============
+vbf_tile, ``beam_data[31]`` 191.8        199.6        196.9
+vieste_bf, ``bm_tdata[0]``  353.4        353.4        352.3
+vieste_bf, ``bm_tvalid``    391.7        391.7        389.5
+=========================== ============ ============ ============
+
+The early and late paths of the top's outputs are equal, and its models
+lie within 2.2 ps of them, so a chip that times the macro on its models
+needs no extra hold margin at its outputs. The tile's ``beam_data[31]`` has
+paths 7.8 ps apart, and its model lies 5.1 ps above the early one. The top's
+hold check on the tile's models therefore reads the tiles' outputs late,
+and the top's ECO buffers every endpoint behind a tile output that flat
+timing puts under 10 ps of hold (Vieste-BF specification, section 8.6).

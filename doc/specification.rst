@@ -767,7 +767,17 @@ of every endpoint that it reaches, in both modes and at SS, TT and FF, stays
 10 ps or more after the buffer's SS delay, counted for all the buffers taken
 from that path. The rounds leave every net with a port alone, so the step
 also gives an input port's net that brings a cell pin over 290 ps at SS a
-buffer at the nearest point of a row to the port. The joined nets get new
+buffer at the nearest point of a row to the port.
+
+The tile's Liberty model gives each of its arcs one delay, from the tile's
+late path, so the top's hold check at FF reads the tiles' outputs late.
+The tile's ``beam_data[31]`` arrives 191.8 ps after the clock on its early
+path and 199.6 ps on its late path at FF, with 40 ps at the clock pin and
+no derate, and its FF model holds 196.9 ps at 4 fF. The step therefore
+also times the last round's layout flat at FF, both levels as netlists
+with their own parasitics, and gives every top endpoint behind a tile
+output with under 10 ps of hold slack a BUFx2 beside its pin, when its
+setup slack at SS exceeds 100 ps. The joined nets get new
 guides and the whole top is
 detail-routed again, as in the rounds, because routing over the kept wires
 stopped on a pin that no edit had touched. The threshold-voltage step of

@@ -18,48 +18,51 @@ gather and the register port.
 
 The picture is the routed tile from run tile_route (runs/README.rst), M4 in
 green and M5 in red, with its pins on the west edge. The routed top after its
-ECO (run top_replay), with its cells coloured by unit, is in
-`runs/vieste_bf_route.png`.
+ECO (run top_make_flathold, `make top-image TOP_STAGE=6_final
+TOP_REPORT_VARIANT=eco`), with its registers coloured by unit and other
+cells in grey, is in `runs/vieste_bf_route.png`.
 
 ## Status
 
-`make signoff` on a clean checkout of 320d5c4 rebuilt both levels through
-the top's ECO and gave **SIGNOFF PASS at both levels** in one run, with
---record (run top_make_signoff, runs/README.rst sections 2.26 to 2.28,
-figures in runs/signoff.csv). The tile gave 25 passed checks, the top 28:
-DRC, LVS, routing, equivalence, the RTL match, the bench, coverage and
-mutants, crossings, gate-level simulation, setup and hold in every mode and
-corner (+4.6 ps setup at SS; hold +12.9 ps at SS, +8.2 ps at TT, +4.1 ps at
-FF), slew and capacitance, the clock checks, power (105.5 mW at TT) and IR
-drop (1.90% against the top's 2.5%). The project's own scripts that the
-same run calls (targets, scan shift simulation, four-state simulation and
-flat timing) are reported below; the design counts as signed off only when
-they pass too, and the targets script misses on utilization
-(signoff/pending). The RTL, the reference model and the testbench are
-complete and pass, and the RTL is frozen at commit 923c9dc (specification,
-section 8.5).
+`make signoff` rebuilt both levels through the top's ECO and gave
+**SIGNOFF PASS at both levels** in one run at b90559e, with --record (run
+top_make_flathold, runs/README.rst section 2.29, figures in
+runs/signoff.csv). The run started from the stages of an earlier
+`make signoff` on a clean checkout of 320d5c4 and redid the ECO's recovery
+step and everything after it, the only stage whose inputs had changed. The
+tile gave 25 passed checks, the top 28: DRC, LVS, routing, equivalence, the
+RTL match, the bench, coverage and mutants, crossings, gate-level
+simulation, setup and hold in every mode and corner (+5.5 ps setup at SS;
+hold +11.8 ps at SS, +8.7 ps at TT, +4.0 ps at FF), slew and capacitance,
+the clock checks, power (105.5 mW at TT) and IR drop (1.90% against the
+top's 2.5%). Commits after b90559e change comments and documents only, but
+one of them is a comment in the recovery step's script, so `make signoff`
+at the current commit redoes that step. The RTL, the reference model and
+the testbench are complete and pass, and the RTL is frozen at commit
+923c9dc (specification, section 8.5).
+
+The project's own scripts ran in the same `make signoff`. Flat timing
+across both levels passes: +25.0 ps setup at SS and +4.0 ps hold at FF,
+with no pin over its slew limit. The targets script met 21 targets and
+missed 2, the top's placed utilization (41.4% against 52 +- 3) and the
+tile's routed utilization (68.2% against 60 +- 3), which stand in
+signoff/pending, so **the design is not yet signed off in full**.
+make scan-sim and make xcheck, run by hand on the same layout while the
+run's own steps were still queued, passed: every chain of both levels
+shifts with no mismatch (the tile's 4, and the top's 37 with the tile's
+netlist in every tile), and no control output is unknown after reset in
+the four-state simulation.
 
 The top level is built with scan, its designed clock tree and the tile's
 routed views, and repaired by `make top-eco`: three scripted ECO rounds,
 each followed by threshold-voltage swaps and planned on the sign-off
-command's own extraction, and a recovery step that takes hold buffers off
-late paths and buffers input ports with slow nets (runs/README.rst,
-sections 2.17 to 2.27). Earlier layouts built by the flow of f43a6b3 (run
-top_replay) and by hand (run top_eco6) also gave SIGNOFF PASS stage by
-stage.
-
-In that run the targets script met 20 targets and missed 3: the top's
-placed utilization (41.4% against 52 +- 3), the tile's routed utilization
-(68.2% against 60 +- 3), and the latency, which it read as a miss at 28
-cycles against 44 because the simulator's report followed the bench's
-verdict line; the script is fixed in 6f2a73b and reads it as met. The scan
-shift simulation passed on the tile's four chains, and the four-state
-simulation passed. Flat timing across both levels passes setup at SS
-(+21.2 ps, no pin over its slew limit) and **fails hold at FF by 1.2 ps**,
-from u_tile3/beam_sign_q[0] into u_gather.beam_data[127], a path out of a
-tile whose clock pin the views take at 40 ps and the top drives at up to
-43 ps (signoff/pending). The top's scan shift simulation had not finished
-when these figures were recorded (runs/README.rst, section 2.28).
+command's own extraction, and a recovery step (runs/README.rst, sections
+2.17 to 2.29). The recovery step takes hold buffers off late paths,
+buffers input ports with slow nets, and buffers the top's endpoints behind
+tile outputs that flat timing at FF puts under 10 ps of hold, because the
+tile's Liberty model gives each output one delay, 5.1 ps above its early
+path at FF. Earlier layouts built by the flow of f43a6b3 (run top_replay)
+and by hand (run top_eco6) also gave SIGNOFF PASS stage by stage.
 
 Open items remain in signoff/pending, under keys that the sign-off command
 does not judge: the tiles' clock pins read 20 to 43 ps of slew at SS on the
@@ -71,7 +74,9 @@ one track to detailed routing, which ends clean; and the hold buffers of
 both levels' clock tree stages (2,537 in each tile, 3,314 at the top), most
 of them on scan shift paths between leaves of the tree, which restitching
 the chains leaf by leaf would cut by about 1,000 a tile and 1,300 at the top
-(runs/README.rst, section 2.25).
+(runs/README.rst, section 2.25). The top's setup margin is thin (+5.5 ps
+at SS on `wt_valid` into `word_count[8]`), because the second ECO round's
+hold repair timed its buffers before they were placed and routed.
 
 ## Targets
 
@@ -91,24 +96,24 @@ results. Figures come from the runs named, at the commit named.
 | Tile setup at placement | at least -50 ps | +159 ps | tile_place_final, a64b53f |
 | Tile setup and hold, routed | at least 0 | +106.2 ps SS, +10.8 ps FF | signoff tile_pin, tile flow of d11e03b |
 | Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.119%; 6.30 mW at TT | signoff tile_pin, tile flow of d11e03b |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed | make signoff at 320d5c4 (the layout of tile_pin, tile flow of d11e03b); the tile inside top_replay: vbf_tile, 0eb5fd6 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed | make signoff at b90559e (the layout of tile_pin, tile flow of d11e03b); the tile inside top_replay: vbf_tile, 0eb5fd6 |
 | Top setup at placement | at least -50 ps | +13.2 ps with scan (ideal clocks) | top_place, 923c9dc |
 | Top clock tree | setup and hold met; R12 hold buffers on SRAM inputs | -4.2 ps SS, +2.2 ps FF (flow estimate), 3,193 hold buffers, none on an SRAM input | top_cts2, 188879b |
 | Stage balance, tile (placed) | 650 to 950 ps per stage | MUL 700, ACC 669, RND 690, SQR 704, NRG 731 ps | targets.py on tile_place_final, a64b53f |
 | Stage balance, tile (routed) | 650 to 950 ps per stage | MUL 713, ACC 683, RND 686, SQR 714, NRG 752 ps with the routed SPEF | targets.py on tile_route, a21e51f |
 | Fanout, synthesized | at most 16 sinks | tile 14; top 15 | targets.py in make ci, 923c9dc |
 | Fanout, placed | at most 16 sinks | tile 15; top 16 | targets.py on the placed levels, 923c9dc |
-| Utilization | tile 60%, top 52% | tile 62.7% placed, 68.2% routed; top 41.4% placed (both missed, see signoff/pending) | targets.py in make signoff, 320d5c4 |
+| Utilization | tile 60%, top 52% | tile 62.7% placed, 68.2% routed; top 41.4% placed (both missed, see signoff/pending) | targets.py in make signoff, b90559e |
 | SLVT share | at most 28% | tile 0.4% routed; top 9.2% placed | targets.py on tile_route and the placed top, 923c9dc |
 | Power, whole block | none (for IR plan) | 119.7 mW at TT, estimate on synthesized netlists | make power-estimate, 7ce0263 |
-| Top setup and hold, routed | at least 0 | setup +4.6 ps SS; hold +12.9 ps SS, +8.2 ps TT, +4.1 ps FF | signoff in make signoff, top_make_signoff, 320d5c4 |
-| Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | worst slew 290 ps; clock checks pass | signoff in make signoff, top_make_signoff, 320d5c4 |
-| Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.5 mW at TT | signoff in make signoff, top_make_signoff, 320d5c4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | make signoff, top_make_signoff, 320d5c4, in the same run as the tile's; earlier top_replay (flow of f43a6b3) and top_eco6 (44712a0) |
-| Top DRC, LVS, routing | pass | pass, 0 router violations; top_v5 had 4 markers of M6.W.3 | make signoff, top_make_signoff, 320d5c4; top_v5_drc, 16bd033 |
-| Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.0%; 7.5% | targets.py in make signoff, 320d5c4 |
-| Flat timing, both levels | slack at least 0; slew 320 ps | setup +27.2 ps SS, hold +4.4 ps FF; no pin over the slew limit | make flat-sta on top_replay, flow of f43a6b3 |
-| Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on top_replay, flow of f43a6b3 |
+| Top setup and hold, routed | at least 0 | setup +5.5 ps SS; hold +11.8 ps SS, +8.7 ps TT, +4.0 ps FF | signoff in make signoff, top_make_flathold, b90559e |
+| Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | worst slew 300 ps; clock checks pass | signoff in make signoff, top_make_flathold, b90559e |
+| Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.5 mW at TT | signoff in make signoff, top_make_flathold, b90559e |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | make signoff, top_make_flathold, b90559e, in the same run as the tile's; earlier top_make_signoff (320d5c4), top_replay (flow of f43a6b3) and top_eco6 (44712a0) |
+| Top DRC, LVS, routing | pass | pass, 0 router violations; top_v5 had 4 markers of M6.W.3 | make signoff, top_make_flathold, b90559e; top_v5_drc, 16bd033 |
+| Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.0%; 7.5% | targets.py in make signoff, b90559e |
+| Flat timing, both levels | slack at least 0; slew 320 ps | setup +25.0 ps SS, hold +4.0 ps FF; no pin over the slew limit | make flat-sta in make signoff, top_make_flathold, b90559e |
+| Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on the layout of top_make_flathold, b90559e |
 
 ## Use
 
@@ -134,7 +139,7 @@ Other targets are these.
 | `make power-estimate` | Power from the workload on the synthesized netlists |
 | `make flat-sta` | Timing across both levels with each tile's parasitics |
 | `make top-final` | Takes the top through clock tree and routing to GDS |
-| `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each a stage of its own followed by Vt swaps (about 1 h 40 min a round on 13 threads) |
+| `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each a stage of its own followed by Vt swaps, then a recovery step that also reads flat timing at FF (about 1 h 40 min a round on 13 threads, 2 h 15 min for the recovery on 12) |
 | `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
 | `make handoff` | Collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks; `SIGNOFF_FLAGS=--record` records the levels' figures after a change that moves them |
