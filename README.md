@@ -47,11 +47,11 @@ with no pin over its slew limit. The targets script met 21 targets and
 missed 2, the top's placed utilization (41.4% against 52 +- 3) and the
 tile's routed utilization (68.2% against 60 +- 3), which stand in
 signoff/pending, so **the design is not yet signed off in full**.
-make scan-sim and make xcheck, run by hand on the same layout while the
-run's own steps were still queued, passed: every chain of both levels
-shifts with no mismatch (the tile's 4, and the top's 37 with the tile's
-netlist in every tile), and no control output is unknown after reset in
-the four-state simulation.
+The run's scan shift simulation and four-state simulation passed too:
+every chain of both levels shifts with no mismatch (the tile's 4, and the
+top's 37 with the tile's netlist in every tile), and no control output is
+unknown after reset. The run took 4 h 9 min on 12 threads, and its summary
+reads pass for every step but the targets.
 
 The top level is built with scan, its designed clock tree and the tile's
 routed views, and repaired by `make top-eco`: three scripted ECO rounds,
