@@ -278,7 +278,7 @@ ci: ci-function tile-gpl tile-check tile-scan ci-early xcheck
 # Latency, stage balance, fanout, utilization and SLVT share, on what is built
 .PHONY: targets xcheck
 targets:
-	python3 scripts/targets.py latency synth place
+	python3 scripts/targets.py latency synth floorplan place
 
 xcheck:
 	scripts/xcheck.sh
@@ -411,7 +411,7 @@ signoff:
 	level vbf_tile; \
 	level vieste_bf -D layout=$(TOP_HANDOFF_VARIANT); \
 	\
-	step targets env TOP_ROUTE_VARIANT=$(TOP_HANDOFF_VARIANT) python3 scripts/targets.py latency synth place route || :; \
+	step targets env TOP_ROUTE_VARIANT=$(TOP_HANDOFF_VARIANT) python3 scripts/targets.py latency synth floorplan place route || :; \
 	step scan-sim $(SIGNOFF_MAKE) scan-sim CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) || :; \
 	step xcheck $(SIGNOFF_MAKE) xcheck || :; \
 	step flat-sta $(SIGNOFF_MAKE) flat-sta CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) || :; \

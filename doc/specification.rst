@@ -671,20 +671,30 @@ following table.
 =============== ===================== ===================== ==================
 Level           Die (um)              Core (um)             Utilization
 =============== ===================== ===================== ==================
-``vbf_tile``    41.742 x 120.960      0.540 in from each    59.3% at floorplan
+``vbf_tile``    41.742 x 120.960      0.540 in from each    60.0% at floorplan
                                       edge
-``vieste_bf``   530.496 x 127.440     2.160 to 528.336,     39.4% placed
+``vieste_bf``   530.496 x 127.440     2.160 to 528.336,     31.1% at floorplan
                                       2.160 to 123.120
 =============== ===================== ===================== ==================
 
-The tile's width follows from its synthesized cell area at 60%, which the
-frozen RTL keeps at 41.742 um. The top's length is set by
-the eight tiles and the eight SRAM bays, and its height by the tile, so the
-placeable area of about 8,600 um2 lies mostly in the strips above and below
-the 84 um SRAMs. The top's cells fill it to 39.4% once placed, against the planned 52%.
-Reaching 52% would need the centre column narrowed to about 10 um, which
-would push the feeder and the gather into the far strips. The outline is kept,
-and the miss is listed with the sign-off's open items.
+The utilizations are those of section 10, from the target script on the
+layouts of the sign-off run at commit b90559e. The tile's width follows from
+its synthesized cell area at 60%, which the frozen RTL keeps at 41.742 um.
+The top's length is set by the eight tiles and the eight SRAM bays, and its
+height by the tile. Its placeable area of about 8,600 um2 lies in the strips
+above and below the 84 um SRAMs and in the west and centre columns, and its
+synthesized cells fill it to 31.1%, against the planned 52%.
+
+About 70% of the top's placed cell area stands in the centre bay, between
+the tile pairs T2 T3 and T4 T5, while the strips of the other bays, which the
+SRAMs need, hold little logic. A narrower centre column therefore does not
+reach the target. Trials with the centre column narrowed from 28.08 um to
+13.824 and 12.096 um gave 39.0% and 40.2% at the floorplan, and placement
+moved a third or more of the centre bay's cells beyond the tile pairs, so
+that the placed worst setup slack fell from 0 to -109.9 and -356.5 ps. A
+column no wider than the history register file and its channels would give
+about 41% at the floorplan, by the same areas. The outline is kept, and the
+miss is listed with the sign-off's open items.
 
 8.6 ECO on the routed top
 -------------------------
@@ -863,9 +873,12 @@ Utilization    Standard-cell area, without fillers, tap cells and decaps,
                over the placeable area. The tile's placeable area is its
                core. The top's is its core less the tiles, the SRAMs and
                their keep-outs, counted once where they overlap. At the
-               floorplan the synthesized cells must give 60% in the tile and
-               52% at the top, each within 3 points. The placed figure is
-               reported with each run.
+               floorplan the synthesized cells, before the scan flops
+               replace the plain ones, must give 60% in the tile and 52% at
+               the top, each within 3 points. The placed and routed figures
+               are reported with each run and judged by no limit, because
+               scan, repair, the clock tree and hold buffers add cells to
+               them.
 SLVT share     SLVT cells as a share of all standard cells of the level, at
                most 28%. LVT is the base and RVT is free.
 ============== ==============================================================

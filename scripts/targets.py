@@ -21,6 +21,11 @@ STAGE_MIN_PS = 650.0
 STAGE_MAX_PS = 950.0
 FANOUT_MAX = 16
 SLVT_MAX_PCT = 28.0
+# Utilization is judged as the specification defines it: the synthesized
+# cells over the placeable area of the floorplan, which the statement of work
+# calls the starting utilization. Scan, placement repair, the clock tree,
+# hold buffers and the ECO add cells later, so the placed and routed figures
+# are reported and judged by no limit.
 UTILIZATION = {"vbf_tile": (60.0, 0.0), "vieste_bf": (52.0, 1.08)}
 UTILIZATION_TOLERANCE = 3.0
 
@@ -31,6 +36,7 @@ results = []
 
 
 def record(name, value, limit, ok, source):
+    """ok is True or False for a target, None for a figure that no limit judges."""
     results.append((name, value, limit, ok, source))
 
 
@@ -155,26 +161,51 @@ def fanout(label, top, database="", netlist=""):
 
 
 # ----------------------------------------------------------------------------
-# Utilization and threshold-voltage mix of a placed level
+# Utilization and threshold-voltage mix
 # ----------------------------------------------------------------------------
 
-def utilization(label, top, database):
-    if not os.path.exists(database):
-        record(f"utilization_{label}", "no database", "", False, database)
-        return
-    target, halo = UTILIZATION[top]
+def measure_area(label, top, database):
+    """Runs utilization.tcl on one database and returns its keys, or None."""
+    _, halo = UTILIZATION[top]
     report = os.path.join(OUT, f"utilization_{label}.rpt")
+    if not os.path.exists(database):
+        return None, database
     code = openroad(os.path.join(ROOT, "scripts", "utilization.tcl"), report + ".log",
                     DESIGN_DB=database, HALO_UM=halo, REPORT=report)
     if code != 0 or not os.path.exists(report):
-        record(f"utilization_{label}", "not measured", "", False, report + ".log")
+        return None, report + ".log"
+    return read_keys(report), report
+
+
+def utilization_start(label, top, synthesized, floorplan):
+    """Synthesized cell area over the floorplan's placeable area, judged."""
+    target, _ = UTILIZATION[top]
+    cells, cells_source = measure_area(f"{label}_cells", top, synthesized)
+    area, area_source = measure_area(label, top, floorplan)
+    if cells is None or area is None:
+        record(f"utilization_{label}_pct", "not measured", "", False,
+               cells_source if cells is None else area_source)
         return
-    keys = read_keys(report)
+    cell_area = float(cells["cell_area_um2"][0])
+    placeable = float(area["placeable_area_um2"][0])
+    if placeable <= 0:
+        record(f"utilization_{label}_pct", "no placeable area", "", False, area_source)
+        return
+    value = 100.0 * cell_area / placeable
+    record(f"utilization_{label}_pct", f"{value:.1f}", f"{target:g} +- {UTILIZATION_TOLERANCE:g}",
+           abs(value - target) <= UTILIZATION_TOLERANCE, area_source)
+
+
+def utilization(label, top, database):
+    """Cell area of a placed or routed level over its placeable area, reported."""
+    keys, source = measure_area(label, top, database)
+    if keys is None:
+        record(f"utilization_{label}", "not measured", "", False, source)
+        return
     value = float(keys["utilization_pct"][0])
     share = float(keys["slvt_pct"][0])
-    record(f"utilization_{label}_pct", f"{value:.1f}", f"{target:g} +- {UTILIZATION_TOLERANCE:g}",
-           abs(value - target) <= UTILIZATION_TOLERANCE, report)
-    record(f"slvt_{label}_pct", f"{share:.1f}", f"<= {SLVT_MAX_PCT:g}", share <= SLVT_MAX_PCT, report)
+    record(f"utilization_{label}_pct", f"{value:.1f}", "reported", None, source)
+    record(f"slvt_{label}_pct", f"{share:.1f}", f"<= {SLVT_MAX_PCT:g}", share <= SLVT_MAX_PCT, source)
 
 
 # ----------------------------------------------------------------------------
@@ -183,7 +214,7 @@ def utilization(label, top, database):
 
 def main():
     os.makedirs(OUT, exist_ok=True)
-    known = ["latency", "synth", "place", "route"]
+    known = ["latency", "synth", "floorplan", "place", "route"]
     stages = sys.argv[1:] or known
     unknown = [stage for stage in stages if stage not in known]
     if unknown:
@@ -196,6 +227,11 @@ def main():
     if "synth" in stages:
         fanout("tile_synth", "vbf_tile", netlist=os.path.join(tile, "1_2_yosys.v"))
         fanout("top_synth", "vieste_bf", netlist=os.path.join(top, "1_2_yosys.v"))
+    if "floorplan" in stages:
+        utilization_start("tile_floorplan", "vbf_tile", os.path.join(tile, "1_synth.odb"),
+                          os.path.join(tile, "2_floorplan.odb"))
+        utilization_start("top_floorplan", "vieste_bf", os.path.join(top, "1_synth.odb"),
+                          os.path.join(top, "2_floorplan.odb"))
     if "place" in stages:
         stage_balance("tile_place", os.path.join(tile, "3_place.odb"))
         fanout("tile_place", "vbf_tile", database=os.path.join(tile, "3_place.odb"))
@@ -209,11 +245,19 @@ def main():
         utilization("top_route", "vieste_bf", os.path.join(routed, "6_final.odb"))
 
     width = max(len(row[0]) for row in results)
-    failed = 0
+    met = failed = reported = 0
     for name, value, limit, ok, source in results:
-        failed += not ok
-        print(f"{'pass' if ok else 'MISS'}  {name:<{width}}  {value:>16}  {limit:<16}  {os.path.relpath(source, ROOT) if source.startswith('/') else source}")
-    print(f"targets: {len(results) - failed} met, {failed} missed")
+        if ok is None:
+            reported += 1
+            status = "info"
+        elif ok:
+            met += 1
+            status = "pass"
+        else:
+            failed += 1
+            status = "MISS"
+        print(f"{status}  {name:<{width}}  {value:>16}  {limit:<16}  {os.path.relpath(source, ROOT) if source.startswith('/') else source}")
+    print(f"targets: {met} met, {failed} missed, {reported} reported without a limit")
     return 1 if failed else 0
 
 

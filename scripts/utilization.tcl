@@ -1,5 +1,5 @@
 # ============================================================================
-# utilization.tcl  Utilization and threshold-voltage mix of a placed level
+# utilization.tcl  Cell area, utilization and threshold-voltage mix of a level
 # ============================================================================
 #
 # Environment: DESIGN_DB, HALO_UM (keep-out around macros and tiles), REPORT.
@@ -71,17 +71,18 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
 
 # Report
 set placeable [expr {$core_area - $blocked}]
-set utilization [expr {100.0 * $cell_area / $placeable}]
+# A synthesized database has no core yet, and serves for its cell area alone
+set utilization [expr {$placeable > 0 ? 100.0 * $cell_area / $placeable : "n/a"}]
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 set out [open $::env(REPORT) w]
 puts $out [format "core_area_um2       %.1f" [expr {$core_area / $dbu / $dbu}]]
 puts $out [format "placeable_area_um2  %.1f" [expr {$placeable / $dbu / $dbu}]]
 puts $out [format "cell_area_um2       %.1f" [expr {$cell_area / $dbu / $dbu}]]
 puts $out [format "cells               %d" $cells]
-puts $out [format "utilization_pct     %.1f" $utilization]
+puts $out [format "utilization_pct     %s" [expr {$placeable > 0 ? [format %.1f $utilization] : "n/a"}]]
 puts $out [format "slvt_cells          %d" $slvt]
 puts $out [format "lvt_cells           %d" $lvt]
 puts $out [format "rvt_cells           %d" $rvt]
 puts $out [format "slvt_pct            %.1f" $share]
 close $out
-puts [format "utilization %.1f%%, SLVT %.1f%% of %d cells" $utilization $share $cells]
+puts [format "utilization %s%%, SLVT %.1f%% of %d cells" [expr {$placeable > 0 ? [format %.1f $utilization] : "n/a"}] $share $cells]

@@ -35,18 +35,23 @@ RTL match, the bench, coverage and mutants, crossings, gate-level
 simulation, setup and hold in every mode and corner (+5.5 ps setup at SS;
 hold +11.8 ps at SS, +8.7 ps at TT, +4.0 ps at FF), slew and capacitance,
 the clock checks, power (105.5 mW at TT) and IR drop (1.90% against the
-top's 2.5%). Commits after b90559e change comments and documents only, but
-one of them is a comment in the recovery step's script, so `make signoff`
-at the current commit redoes that step. The RTL, the reference model and
+top's 2.5%). Commits after b90559e change comments, documents and the
+targets script only, but one of them is a comment in the recovery step's
+script, so `make signoff` at the current commit redoes that step. The RTL, the reference model and
 the testbench are complete and pass, and the RTL is frozen at commit
 923c9dc (specification, section 8.5).
 
 The project's own scripts ran in the same `make signoff`. Flat timing
 across both levels passes: +25.0 ps setup at SS and +4.0 ps hold at FF,
-with no pin over its slew limit. The targets script met 21 targets and
-missed 2, the top's placed utilization (41.4% against 52 +- 3) and the
-tile's routed utilization (68.2% against 60 +- 3), which stand in
-signoff/pending, so **the design is not yet signed off in full**.
+with no pin over its slew limit. The targets script then met 21 targets and
+missed 2 utilization targets, judged on the placed top and the routed tile.
+The script now judges utilization where the specification defines it, on
+the synthesized cells at the floorplan, and run again on the same layouts
+it meets 17 targets and misses 1: the top's 31.1% against 52 +- 3
+(the tile reads 60.0%). That miss stands in signoff/pending, so **the
+design is not yet signed off in full**. Trial floorplans with a narrower
+centre column reached only 39% to 40% and lost 110 to 357 ps of placed
+setup slack (runs/README.rst, section 2.30).
 The run's scan shift simulation and four-state simulation passed too:
 every chain of both levels shifts with no mismatch (the tile's 4, and the
 top's 37 with the tile's netlist in every tile), and no control output is
@@ -68,8 +73,8 @@ Open items remain in signoff/pending, under keys that the sign-off command
 does not judge: the tiles' clock pins read 20 to 43 ps of slew at SS on the
 top's layout, up to 3 ps over the 40 ps for which the tile's views are
 written; a subband's selection closed by the symbol that opens it applies
-one symbol late; the tile's routed utilization is over its target and the
-top's placed one under it; the top's global routing hands 6 gcells over by
+one symbol late; the top's utilization at the floorplan is under its
+target; the top's global routing hands 6 gcells over by
 one track to detailed routing, which ends clean; and the hold buffers of
 both levels' clock tree stages (2,537 in each tile, 3,314 at the top), most
 of them on scan shift paths between leaves of the tree, which restitching
@@ -103,7 +108,7 @@ results. Figures come from the runs named, at the commit named.
 | Stage balance, tile (routed) | 650 to 950 ps per stage | MUL 713, ACC 683, RND 686, SQR 714, NRG 752 ps with the routed SPEF | targets.py on tile_route, a21e51f |
 | Fanout, synthesized | at most 16 sinks | tile 14; top 15 | targets.py in make ci, 923c9dc |
 | Fanout, placed | at most 16 sinks | tile 15; top 16 | targets.py on the placed levels, 923c9dc |
-| Utilization | tile 60%, top 52% | tile 62.7% placed, 68.2% routed; top 41.4% placed (both missed, see signoff/pending) | targets.py in make signoff, b90559e |
+| Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 60.0%; top 31.1% (missed, see signoff/pending); reported: tile 62.7% placed, 68.2% routed, top 41.4% placed, 51.0% routed | targets.py of runs section 2.30, on the layouts of make signoff at b90559e |
 | SLVT share | at most 28% | tile 0.4% routed; top 9.2% placed | targets.py on tile_route and the placed top, 923c9dc |
 | Power, whole block | none (for IR plan) | 119.7 mW at TT, estimate on synthesized netlists | make power-estimate, 7ce0263 |
 | Top setup and hold, routed | at least 0 | setup +5.5 ps SS; hold +11.8 ps SS, +8.7 ps TT, +4.0 ps FF | signoff in make signoff, top_make_flathold, b90559e |
@@ -111,7 +116,7 @@ results. Figures come from the runs named, at the commit named.
 | Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.5 mW at TT | signoff in make signoff, top_make_flathold, b90559e |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | make signoff, top_make_flathold, b90559e, in the same run as the tile's; earlier top_make_signoff (320d5c4), top_replay (flow of f43a6b3) and top_eco6 (44712a0) |
 | Top DRC, LVS, routing | pass | pass, 0 router violations; top_v5 had 4 markers of M6.W.3 | make signoff, top_make_flathold, b90559e; top_v5_drc, 16bd033 |
-| Top utilization and SLVT share, routed | 52% +- 3; at most 28% | 51.0%; 7.5% | targets.py in make signoff, b90559e |
+| Top SLVT share, routed | at most 28% | 7.5% | targets.py in make signoff, b90559e |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +25.0 ps SS, hold +4.0 ps FF; no pin over the slew limit | make flat-sta in make signoff, top_make_flathold, b90559e |
 | Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on the layout of top_make_flathold, b90559e |
 
