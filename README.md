@@ -37,9 +37,9 @@ hold +11.8 ps at SS, +8.7 ps at TT, +4.0 ps at FF), slew and capacitance,
 the clock checks, power (105.5 mW at TT) and IR drop (1.90% against the
 top's 2.5%). Commits after b90559e change comments, documents and the
 targets script only, but one of them is a comment in the recovery step's
-script, so `make signoff` at the current commit redoes that step. The RTL, the reference model and
-the testbench are complete and pass, and the RTL is frozen at commit
-923c9dc (specification, section 8.5).
+script, so `make signoff` at the current commit redoes that step. The RTL,
+the reference model and the testbench are complete and pass, and the RTL
+is frozen at commit 923c9dc (specification, section 8.5).
 
 The project's own scripts ran in the same `make signoff`. Flat timing
 across both levels passes: +25.0 ps setup at SS and +4.0 ps hold at FF,
