@@ -186,13 +186,16 @@ set never overwrites a word that the previous subcarrier still reads.
 Each set must be complete. The block counts the words accepted since the
 last commit word or core reset. A commit word that ends a set of fewer than
 1,024 words is rejected: no swap takes place, the count restarts, ``wt_ready``
-stays 1 and the sticky status bit WT_SHORT is set. The words already written
-stay in the shadow half, and the estimator must send a full set again.
+does not wait for a swap and the sticky status bit WT_SHORT is set. The words
+already written stay in the shadow half, and the estimator must send a full
+set again. A set of more than 1,024 words is accepted. Only the count is
+checked, not the addresses.
 
 After a core reset no half is valid. The first accepted set is made active
 when its commit word has been written, without waiting for a start of symbol,
 and sample processing starts from the next start of symbol whose beat 0 is
-accepted after that (section 7).
+accepted after that (section 7). ``wt_ready`` returns to 1 once its commit
+word has been written.
 
 A weight write uses an SRAM cycle in which no read takes place. When a word
 is waiting and no such cycle comes, the block leaves one cycle free at the
@@ -274,11 +277,14 @@ write changes only the shadow set, and a read returns the shadow value.
 
 Writing CONTROL with bit 0 set requests a copy of the whole shadow set to the
 active set. With bit 1 clear, the copy is made at the first start of symbol
-whose beat 0 is accepted after the write has taken effect, and the new set
-applies from that subcarrier on. With bit 1 set, it is made at the first half
-swap after the write, at the same subcarrier as the swap. A read of CONTROL returns bit 0 as 1 while a copy is pending, with
-bit 1 giving its mode. A new request while one is pending replaces the mode
-of the pending one. A write with bit 0 clear has no effect.
+that is processed (section 7.3) after the write has taken effect, and the new
+set applies from that subcarrier on. With bit 1 set, it is made at the first
+half swap after the write, at the same subcarrier as the swap. The activation
+of the first set after a core reset is not a half swap, so such a copy waits
+for the next swap. A read of CONTROL returns bit 0 as 1 while a copy is
+pending, with bit 1 giving its mode. Bits 1:0 read 0 while no copy is
+pending. A new request while one is pending replaces the mode of the pending
+one. A write with bit 0 clear has no effect.
 
 The status bits are listed in the following table. Sticky bits are cleared
 by writing 1 to them.
@@ -319,13 +325,14 @@ Case                           Outcome
 ============================== ==============================================
 ``smp_tlast`` missing on 11    The subcarrier ends on beat 11 by count and
                                nothing is dropped. TLAST_MISSING is set.
-``smp_tlast`` on beat j < 11   The subcarrier ends there. Its antennas from
-                               beat j+1 on count as zero. TLAST_EARLY is set.
+``smp_tlast`` on beat j < 11   The subcarrier ends there. Its bits from beat
+                               j+1 on count as zero. TLAST_EARLY is set.
 ``smp_tuser`` on beat j > 0    The flag is ignored. SOS_MISPLACED is set.
 ============================== ==============================================
 
-Because the count restarts after every ``smp_tlast``, the first beat after a
-TLAST is always beat 0, where a start of symbol is taken.
+Beats dropped after a core reset (section 7.3) set these bits too. Because
+the count restarts after every ``smp_tlast``, the first beat after a TLAST is
+always beat 0, where a start of symbol is taken.
 
 7.2 Flow control
 ----------------
@@ -352,16 +359,17 @@ ns, which covers 4 ``cfg_clk`` cycles and 40 ``core_clk`` cycles.
 A core reset alone has these outcomes. Both edges of ``core_rst_n`` pass the
 two-flop reset synchronizer and one fanout register, so ``smp_tready``,
 ``wt_ready`` and ``bm_tvalid`` fall by the fourth ``core_clk`` edge after
-``core_rst_n`` falls. A beat or word
-taken in those cycles is discarded by the reset. From then until the release
-has passed the synchronizer the three outputs stay 0, and a register access
-that is pending is not acknowledged. Afterwards the
-registers hold their reset values, the output buffer is empty, no weight set
-is valid, the half counter is 0, the history reads as 0 for every subband and
-the selection table holds its reset value. The contents of the SRAMs are kept
-but are not used until a new full set is committed. Sample beats are accepted
-and dropped until a start of symbol on beat 0 arrives after a weight set has
-become valid.
+``core_rst_n`` falls. A beat or word taken in those cycles is discarded by the
+reset. From then until the release has passed the synchronizer the three
+outputs stay 0, and a register access that is pending is not acknowledged. An
+access that ``ctl_ack`` has acknowledged keeps ``ctl_ack`` at 1 until
+``ctl_req`` falls, also through a core reset, and is not done again.
+Afterwards the registers hold their reset values, the output buffer is
+empty, no weight set is valid, the half counter is 0, the history reads as 0
+for every subband and the selection table holds its reset value. The contents
+of the SRAMs are kept but are not used until a new full set is committed.
+Sample beats are accepted and dropped until a start of symbol on beat 0
+arrives after a weight set has become valid.
 
 A cfg reset alone makes the register port idle. ``ctl_ack`` falls, and every
 core register keeps its value. A write under way when the reset starts takes
