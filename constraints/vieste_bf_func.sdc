@@ -111,8 +111,10 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # drives scan_in only in shift mode, which times it. Hold stays checked here.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 
-# The resets are asynchronous pins sampled only by the reset synchronizers.
-# Their release must settle within one core period. Hold has no meaning here.
+# The resets are asynchronous pins sampled by the reset synchronizers, and
+# core_rst_n also gates smp_tready, wt_ready and bm_tvalid at the ports. Each
+# path must settle within one core period, less the output budget where it
+# ends at a port. Hold has no meaning here.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 

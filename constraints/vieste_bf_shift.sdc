@@ -67,10 +67,12 @@ set_output_delay {*}$cfg_outside -min 0    $cfg_out
 # Exceptions
 # ----------------------------------------------------------------------------
 
-# The resets are asynchronous pins sampled only by the reset synchronizers.
-# Their release must settle within 1 ns, as in functional mode. Hold has no
-# meaning here.
+# The resets are asynchronous pins sampled by the reset synchronizers.
+# Their release must settle within 1 ns, as in functional mode. The gate of
+# core_rst_n on smp_tready, wt_ready and bm_tvalid has the shift period less
+# the tester's strobe. Hold has no meaning here.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n] -to [get_ports {smp_tready wt_ready bm_tvalid}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # The register port is the only crossing. Request and acknowledge pass

@@ -31,18 +31,17 @@ module vbf_feeder
   output logic [1:0][3:0]       bc_slot,
   output logic [1:0]            bc_in_band,
   output logic [1:0]            bc_close,
-  output logic [1:0]            bc_discard,
   output logic [1:0][191:0]     bc_data,
 
   output logic                  ev_tlast_missing,
   output logic                  ev_tlast_early,
   output logic                  ev_sos_misplaced,
-  output logic                  ev_discard,
 
   output logic                  close_valid,
   output logic [2:0]            close_subband,
 
   output logic                  sc_valid,
+  output logic                  sc_flush,
   output logic                  sc_sos,
   output logic [2:0]            sc_sel,
   input  logic                  credit_return,
@@ -221,6 +220,23 @@ module vbf_feeder
   // subband would hold it, as when END_7 is below END_0.
   assign tail = !below_end[7];
 
+  // An END equal to the following index marks a close by the next subcarrier
+  // unless that one starts a symbol. Ends that do not increase, and the index
+  // held at 4,095, can mark a close that does not take place, which only
+  // delays that subcarrier's admission.
+  logic [11:0] following_low;
+  logic [11:0] following_high;
+  logic [7:0]  end_next;
+
+  assign following_low  = index_low + 12'd1;
+  assign following_high = index_high + 12'd1;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      end_next[k] = ((k < 4) ? following_low : following_high) == active_end[12*k +: 12];
+    end
+  end
+
   // Band stage
   // The half is taken here, one cycle after beat 0, so that a swap at this
   // subcarrier is already in active_half.
@@ -230,6 +246,7 @@ module vbf_feeder
   logic       band_half;
   logic [2:0] band_subband;
   logic       band_tail;
+  logic       band_end_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,58 +258,50 @@ module vbf_feeder
 
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
-      band_sos     <= lookup_sos;
-      band_swap    <= lookup_swap;
-      band_half    <= active_half;
-      band_subband <= subband;
-      band_tail    <= tail;
+      band_sos      <= lookup_sos;
+      band_swap     <= lookup_swap;
+      band_half     <= active_half;
+      band_subband  <= subband;
+      band_tail     <= tail;
+      band_end_next <= |end_next;
     end
   end
 
   // ==========================================================================
-  // Close and selection decisions
+  // Close decisions
   // ==========================================================================
 
+  // A start of symbol never closes a subband here, because the sequencer
+  // closes the open one with a flush before that beat 0 is accepted.
   logic       open_valid;
   logic [2:0] open_subband;
-  logic [2:0] since_close;
-  logic [2:0] since_next;
-  logic [7:0] taken;
+  logic       next_close;
   logic [2:0] band_sel;
-  logic [7:0] band_sel_hot;
   logic       close;
-  logic       kept;
+  logic       flush_launch;
 
-  assign band_sel     = band_tail ? 3'd7 : band_subband;
-  assign band_sel_hot = 8'd1 << band_sel;
-  assign close        = open_valid & (band_sos | band_tail | (band_subband != open_subband));
+  assign band_sel = band_tail ? 3'd7 : band_subband;
+  assign close    = open_valid & (band_tail | (band_subband != open_subband));
 
-  // Subcarriers since the last kept close, held at 4
-  assign since_next = (since_close == 3'd4) ? 3'd4 : since_close + 3'd1;
-  assign kept       = close & (since_next == 3'd4);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+    end else if (band_valid) begin
+      open_valid <= !band_tail;
+    end else if (flush_launch) begin
+      open_valid <= 1'b0;
+    end
+  end
 
-  // Decision state, clocked only when a subcarrier passes. The gate is also
-  // opened by reset so that the synchronous clear reaches these flops.
+  // Decision state, clocked only when a subcarrier passes
   logic decision_clk;
 
   vbf_clock_gate u_decision_gate (
     .clk       (clk),
-    .enable    (band_valid | !rst_n),
+    .enable    (band_valid),
     .scan_en   (scan_en),
     .gated_clk (decision_clk)
   );
-
-  always_ff @(posedge decision_clk) begin
-    if (!rst_n) begin
-      open_valid  <= 1'b0;
-      since_close <= 3'd4;
-      taken       <= '0;
-    end else begin
-      open_valid  <= !band_tail;
-      since_close <= kept ? 3'd0 : since_next;
-      taken       <= (band_sos ? 8'd0 : taken) | band_sel_hot;
-    end
-  end
 
   always_ff @(posedge decision_clk) begin
     if (!band_tail) begin
@@ -300,12 +309,8 @@ module vbf_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ev_discard <= 1'b0;
-    end else begin
-      ev_discard <= band_valid & close & !kept;
-    end
+  always_ff @(posedge decision_clk) begin
+    next_close <= !band_tail & band_end_next;
   end
 
   // Descriptor of the next subcarrier to broadcast
@@ -316,9 +321,7 @@ module vbf_feeder
   logic [2:0] desc_sel;
   logic       desc_in_band;
   logic       desc_close;
-  logic       desc_kept;
   logic [2:0] desc_close_subband;
-  logic       desc_first_use;
   logic       launch;
 
   always_ff @(posedge clk) begin
@@ -338,9 +341,7 @@ module vbf_feeder
     desc_sel           <= band_sel;
     desc_in_band       <= !band_tail;
     desc_close         <= close;
-    desc_kept          <= kept;
     desc_close_subband <= open_subband;
-    desc_first_use     <= band_sos | !taken[band_sel];
   end
 
   // ==========================================================================
@@ -353,22 +354,49 @@ module vbf_feeder
   logic [3:0] slot;
   logic [3:0] group_hot;
   logic       group_ready;
-  logic       hold;
   logic       write_gap;
   logic       issue_valid;
   logic       advance;
   logic       go;
 
   assign group_ready = ended | (|(group_hot & {received[11], received[8], received[5], received[2]}));
-  assign hold        = desc_first_use & pending[desc_sel];
 
   // A waiting weight word gets the cycle after this one, which carries no
   // read, before the next subcarrier starts.
   assign write_gap = write_waiting & issue_valid;
 
-  assign launch  = !seq_busy & desc_valid & group_ready & (credits != 3'd0) & !hold & !write_gap;
+  assign launch  = !seq_busy & desc_valid & group_ready & (credits != 3'd0) & !write_gap;
   assign advance = seq_busy & ((slot[1:0] != 2'd0) | group_ready);
-  assign go      = launch | advance;
+  assign go      = launch | flush_launch | advance;
+
+  // Flush
+  // A start of symbol waiting at the port closes the open subband by itself,
+  // as a pass of the 16 slots with bc_close set and bc_in_band clear that
+  // reaches neither the gather nor the credits. The symbol's first subcarrier
+  // then waits outside the block for the new selection, so that its latency
+  // is that of every other subcarrier. The flush keeps 64 cycles from the
+  // previous close, as every close does, so that the held sums of that close
+  // have been collected.
+  logic [5:0] close_age;
+  logic       close_launch;
+  logic [2:0] close_launch_subband;
+  logic       flush_request;
+
+  assign flush_request        = first_beat & smp_tvalid & smp_tuser & open_valid & !admit_hold;
+  assign flush_launch         = flush_request & !seq_busy & (close_age == 6'd63) & !write_gap;
+  assign close_launch         = (launch & desc_close) | flush_launch;
+  assign close_launch_subband = flush_launch ? open_subband : desc_close_subband;
+
+  // Cycles since the last close was launched, less one, held at 63
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_age <= 6'd63;
+    end else if (close_launch) begin
+      close_age <= 6'd0;
+    end else if (close_age != 6'd63) begin
+      close_age <= close_age + 6'd1;
+    end
+  end
 
   // The group is also kept one-hot, because it selects the 96 group select
   // flops and would otherwise load slot[3:2] beyond 16 sinks.
@@ -392,20 +420,18 @@ module vbf_feeder
   logic [2:0] seq_sel;
   logic       seq_in_band;
   logic       seq_close;
-  logic       seq_discard;
-  logic       seq_kept;
+  logic       seq_flush;
   logic [2:0] seq_close_subband;
 
   always_ff @(posedge clk) begin
-    if (launch) begin
+    if (launch | flush_launch) begin
       seq_sos           <= desc_sos;
       seq_half          <= desc_half;
       seq_sel           <= desc_sel;
-      seq_in_band       <= desc_in_band;
-      seq_close         <= desc_close;
-      seq_discard       <= desc_close & !desc_kept;
-      seq_kept          <= desc_kept;
-      seq_close_subband <= desc_close_subband;
+      seq_in_band       <= desc_in_band & launch;
+      seq_close         <= desc_close | flush_launch;
+      seq_flush         <= flush_launch;
+      seq_close_subband <= close_launch_subband;
     end
   end
 
@@ -423,17 +449,29 @@ module vbf_feeder
       pending <= '0;
     end else begin
       pending <= (pending & ~({8{update_done}} & (8'd1 << update_subband)))
-               | ({8{launch & desc_kept}} & (8'd1 << desc_close_subband));
+               | ({8{close_launch}} & (8'd1 << close_launch_subband));
     end
   end
 
-  // Admission of the next beat 0, from the cycle in which slot 12 is issued
+  // Admission of the next beat 0, from the cycle in which slot 12 is issued.
+  // smp_tready rises for a beat 0 only once that beat is seen at the port, so
+  // that a subcarrier waits before it is accepted and never after. A start of
+  // symbol waits until no subband is open and every update is in the
+  // selection table. A subcarrier that closes a subband waits until its
+  // launch, three cycles after beat 0 at the earliest, keeps 64 cycles from
+  // the previous close. Beats after a core reset are dropped at full rate.
   logic admit_hold;
   logic admit_hold_next;
   logic next_first;
+  logic sos_clear;
+  logic close_clear;
+  logic beat_open;
 
   assign admit_hold_next = start | (admit_hold & !(go & (slot == 4'd12)));
   assign next_first      = accept ? last_beat : first_beat;
+  assign sos_clear       = !open_valid & (pending == 8'd0);
+  assign close_clear     = !next_close | (close_age >= 6'd59);
+  assign beat_open       = smp_tvalid & !accept & (smp_tuser ? sos_clear : close_clear);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -441,7 +479,7 @@ module vbf_feeder
       smp_tready <= 1'b0;
     end else begin
       admit_hold <= admit_hold_next;
-      smp_tready <= !(next_first & admit_hold_next);
+      smp_tready <= !running | !next_first | (!admit_hold_next & beat_open);
     end
   end
 
@@ -545,7 +583,6 @@ module vbf_feeder
     logic [3:0]   slot_copy;
     logic         in_band_copy;
     logic         close_copy;
-    logic         discard_copy;
     logic [191:0] data_copy;
 
     (* keep *)
@@ -562,7 +599,6 @@ module vbf_feeder
       slot_copy    <= issue_slot;
       in_band_copy <= seq_in_band;
       close_copy   <= seq_close;
-      discard_copy <= seq_discard;
     end
 
     vbf_clock_gate u_data_gate (
@@ -581,7 +617,6 @@ module vbf_feeder
     assign bc_slot[h]    = slot_copy;
     assign bc_in_band[h] = in_band_copy;
     assign bc_close[h]   = close_copy;
-    assign bc_discard[h] = discard_copy;
     assign bc_data[h]    = data_copy;
   end
 
@@ -603,24 +638,28 @@ module vbf_feeder
       held_marker <= '0;
     end else begin
       beam_marker <= {beam_marker[BeamDelay-2:0], go & (slot == 4'd12)};
-      held_marker <= {held_marker[HeldDelay-2:0], go & (slot == 4'd15) & seq_kept};
+      held_marker <= {held_marker[HeldDelay-2:0], go & (slot == 4'd15) & seq_close};
     end
   end
+
+  logic marked_flush;
 
   always_ff @(posedge clk) begin
     if (go & (slot == 4'd12)) begin
-      sc_sos <= seq_sos;
-      sc_sel <= seq_sel;
+      sc_sos       <= seq_sos;
+      sc_sel       <= seq_sel;
+      marked_flush <= seq_flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go & (slot == 4'd15) & seq_kept) begin
+    if (go & (slot == 4'd15) & seq_close) begin
       close_subband <= seq_close_subband;
     end
   end
 
-  assign sc_valid    = beam_marker[BeamDelay-1];
+  assign sc_valid    = beam_marker[BeamDelay-1] & !marked_flush;
+  assign sc_flush    = beam_marker[BeamDelay-1] & marked_flush;
   assign close_valid = held_marker[HeldDelay-1];
 
 endmodule

@@ -12,6 +12,7 @@ module vbf_gather (
   input  logic [255:0] tile_beam_data,
 
   input  logic         sc_valid,
+  input  logic         sc_flush,
   input  logic         sc_sos,
   input  logic [2:0]   sc_sel,
 
@@ -60,8 +61,22 @@ module vbf_gather (
     beam_data  <= tile_beam_data;
   end
 
-  // The tiles run in lockstep, so tile 0 marks the last beam of a subcarrier.
-  assign beam_last = beam_valid[0] && beam_index[1:0] == 2'd3;
+  // The beams of a flush pass belong to no subcarrier, so they are neither
+  // captured nor counted. The tiles run in lockstep, so tile 0 marks the last
+  // beam of a pass.
+  logic skip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip <= 1'b0;
+    end else if (sc_flush) begin
+      skip <= 1'b1;
+    end else if (beam_valid[0] && beam_index[1:0] == 2'd3) begin
+      skip <= 1'b0;
+    end
+  end
+
+  assign beam_last = beam_valid[0] && beam_index[1:0] == 2'd3 && !skip;
 
   // ---------------------------------------------------------------------------
   // Selection in force
@@ -139,7 +154,7 @@ module vbf_gather (
       end
     end
 
-    assign capture[r]    = beam_present && beam_number == index[1:0];
+    assign capture[r]    = beam_present && beam_number == index[1:0] && !skip;
     assign slot_index[r] = index;
   end
 

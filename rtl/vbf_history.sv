@@ -193,20 +193,22 @@ module vbf_history (
   // ---------------------------------------------------------------------------
 
   logic [31:0] e_shift_inv;
-  logic [31:0] s_shift;
   logic [31:0] csa_sum;
-  logic [30:0] csa_carry;
+  logic [31:0] csa_carry;
+  logic [33:0] e_total;
   logic [31:0] e_next;
   logic [31:0] e_even;
   logic        even_clk;
 
   // E - (E >> 3) + (S >> 3) is one carry-save row and one adder. The +1 of
-  // the subtraction goes into the free low bit of the carry row.
+  // the subtraction goes into the free low bit of the carry row, and the
+  // inverted operand adds 2^32, so bit 33 marks a result above 2^32 - 1,
+  // which is limited to 2^32 - 1.
   assign e_shift_inv = ~{3'd0, e_high};
-  assign s_shift     = s_value >> 3;
-  assign csa_sum     = e_cur ^ e_shift_inv ^ s_shift;
-  assign csa_carry   = (e_cur[30:0] & e_shift_inv[30:0]) | (e_cur[30:0] & s_shift[30:0]) | (e_shift_inv[30:0] & s_shift[30:0]);
-  assign e_next      = csa_sum + {csa_carry, 1'b1};
+  assign csa_sum     = e_cur ^ e_shift_inv ^ s_value;
+  assign csa_carry   = (e_cur & e_shift_inv) | (e_cur & s_value) | (e_shift_inv & s_value);
+  assign e_total     = {2'd0, csa_sum} + {1'b0, csa_carry, 1'b1};
+  assign e_next      = e_total[33] ? '1 : e_total[31:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

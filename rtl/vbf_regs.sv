@@ -22,7 +22,6 @@ module vbf_regs (
   input  logic         ev_tlast_missing,
   input  logic         ev_tlast_early,
   input  logic         ev_sos_misplaced,
-  input  logic         ev_discard,
   input  logic         ev_wt_short,
 
   input  logic         st_swap_pending,
@@ -297,12 +296,13 @@ module vbf_regs (
   // Status
   // ---------------------------------------------------------------------------
 
-  logic [4:0] sticky;
-  logic [4:0] events;
-  logic [4:0] cleared;
+  // Bit 3 of STATUS is not used
+  logic [3:0] sticky;
+  logic [3:0] events;
+  logic [3:0] cleared;
 
-  assign events  = {ev_wt_short, ev_discard, ev_sos_misplaced, ev_tlast_early, ev_tlast_missing};
-  assign cleared = access_now && clear_status ? wdata[4:0] : 5'd0;
+  assign events  = {ev_wt_short, ev_sos_misplaced, ev_tlast_early, ev_tlast_missing};
+  assign cleared = access_now && clear_status ? {wdata[4], wdata[2:0]} : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,7 +340,7 @@ module vbf_regs (
   end
 
   assign read_control = {30'd0, apply_at_swap && hit_control, apply_pending && hit_control};
-  assign read_status  = {20'd0, {st_weights_valid, st_active_half, st_swap_pending, apply_pending} & {4{hit_status}}, 3'd0, sticky & {5{hit_status}}};
+  assign read_status  = {20'd0, {st_weights_valid, st_active_half, st_swap_pending, apply_pending} & {4{hit_status}}, 3'd0, sticky[3] & hit_status, 1'b0, sticky[2:0] & {3{hit_status}}};
 
   always_comb begin
     read_shadow = '0;

@@ -12,7 +12,6 @@ module vbf_tile (
   input  logic [3:0]   bc_slot,
   input  logic         bc_in_band,
   input  logic         bc_close,
-  input  logic         bc_discard,
   input  logic [191:0] bc_data,
   input  logic [127:0] wgt_data,
   input  logic [15:0]  shift,
@@ -37,7 +36,6 @@ module vbf_tile (
   logic [3:0][1:0] in_shift_slot;
   logic            in_in_band;
   logic            in_close;
-  logic            in_discard;
   logic [15:0]     in_shift;
   logic [3:0]      in_esum_req;
   logic [191:0]    in_sample_real;
@@ -51,7 +49,6 @@ module vbf_tile (
     in_slot    <= bc_slot;
     in_in_band <= bc_in_band;
     in_close   <= bc_close;
-    in_discard <= bc_discard;
     in_shift   <= shift;
   end
 
@@ -135,11 +132,9 @@ module vbf_tile (
   logic [15:0] sub_shift;
   logic        sub_in_band;
   logic        sub_close;
-  logic        sub_discard;
   logic [15:0] current_shift;
   logic        current_in_band;
   logic        current_close;
-  logic        current_discard;
   logic [1:0]  slot_beam;
   logic [1:0]  slot_group;
   logic [3:0]  beam_shift;
@@ -153,14 +148,12 @@ module vbf_tile (
       sub_shift   <= in_shift;
       sub_in_band <= in_in_band;
       sub_close   <= in_close;
-      sub_discard <= in_discard;
     end
   end
 
   assign current_shift   = slot_zero ? in_shift : sub_shift;
   assign current_in_band = slot_zero ? in_in_band : sub_in_band;
   assign current_close   = slot_zero ? in_close : sub_close;
-  assign current_discard = slot_zero ? in_discard : sub_discard;
 
   assign slot_beam  = in_slot[1:0];
   assign slot_group = in_slot[3:2];
@@ -208,7 +201,6 @@ module vbf_tile (
   logic [3:0]       mul_shift;
   logic             mul_in_band;
   logic             mul_close;
-  logic             mul_discard;
   logic             mul_done;
   logic [3:0]       mul_write;
   logic [1:0][1:0]  mul_real_beam;
@@ -233,7 +225,6 @@ module vbf_tile (
     mul_shift       <= beam_shift;
     mul_in_band     <= current_in_band;
     mul_close       <= current_close;
-    mul_discard     <= current_discard;
   end
 
   always_ff @(posedge core_clk) begin
@@ -365,7 +356,6 @@ module vbf_tile (
   logic [1:0]      done_beam;
   logic            done_in_band;
   logic            done_close;
-  logic            done_discard;
   logic [6:0][3:0] done_real_shift;
   logic [6:0][3:0] done_imag_shift;
 
@@ -384,7 +374,6 @@ module vbf_tile (
     done_beam           <= mul_beam;
     done_in_band        <= mul_in_band;
     done_close          <= mul_close;
-    done_discard        <= mul_discard;
   end
 
   for (genvar copy = 0; copy < 7; copy++) begin : gen_done_shift
@@ -414,7 +403,6 @@ module vbf_tile (
   logic [4:0]  beam_sign_q;
   logic        beam_in_band;
   logic        beam_close;
-  logic        beam_discard;
 
   vbf_tile_round u_round_i (
     .generate_row  (done_real_generate),
@@ -442,7 +430,6 @@ module vbf_tile (
     beam_index   <= done_beam;
     beam_in_band <= done_in_band;
     beam_close   <= done_close;
-    beam_discard <= done_discard;
   end
 
   // Sign copies for the squares
@@ -522,7 +509,7 @@ module vbf_tile (
     end else begin
       for (int beam = 0; beam < 4; beam++) begin
         sqr_write[beam] <= beam_valid & (beam_index == 2'(beam)) & (beam_close | beam_in_band);
-        sqr_hold[beam]  <= beam_valid & (beam_index == 2'(beam)) & beam_close & !beam_discard;
+        sqr_hold[beam]  <= beam_valid & (beam_index == 2'(beam)) & beam_close;
       end
     end
   end
@@ -619,14 +606,12 @@ module vbf_tile (
       end
     end
 
-    // S = min(sum >> 8, 2^32 - 1)
+    // S >> 3, which always fits 32 bits
     always_ff @(posedge held_clock) begin
       if (reset) begin
         held_value <= '0;
-      end else if (|subband_sum[42:40]) begin
-        held_value <= '1;
       end else begin
-        held_value <= subband_sum[39:8];
+        held_value <= subband_sum[42:11];
       end
     end
 

@@ -72,16 +72,17 @@ module vieste_bf (
   end
 
   // Port handshakes
-  // The ready and valid outputs follow the synchronized reset, so they fall
-  // by the fourth clock edge after the pin. The raw pin reaches nothing but the
-  // reset synchronizer.
+  // The pin itself gates the ready and valid outputs, because the synchronized
+  // reset reaches the units behind them only at the fourth edge after the pin
+  // falls. A transfer that the units see in those edges is cleared by the
+  // reset that follows.
   logic feeder_ready;
   logic weight_ready;
   logic gather_valid;
 
-  assign smp_tready = feeder_ready;
-  assign wt_ready   = weight_ready;
-  assign bm_tvalid  = gather_valid;
+  assign smp_tready = feeder_ready & core_rst_n;
+  assign wt_ready   = weight_ready & core_rst_n;
+  assign bm_tvalid  = gather_valid & core_rst_n;
 
   // ==========================================================================
   // Feeder and weight load
@@ -105,16 +106,15 @@ module vieste_bf (
   logic [1:0][3:0]    bc_slot;
   logic [1:0]         bc_in_band;
   logic [1:0]         bc_close;
-  logic [1:0]         bc_discard;
   logic [1:0][191:0]  bc_data;
   logic               ev_tlast_missing;
   logic               ev_tlast_early;
   logic               ev_sos_misplaced;
-  logic               ev_discard;
   logic               ev_wt_short;
   logic               close_valid;
   logic [2:0]         close_subband;
   logic               sc_valid;
+  logic               sc_flush;
   logic               sc_sos;
   logic [2:0]         sc_sel;
   logic               credit_return;
@@ -143,15 +143,14 @@ module vieste_bf (
     .bc_slot          (bc_slot),
     .bc_in_band       (bc_in_band),
     .bc_close         (bc_close),
-    .bc_discard       (bc_discard),
     .bc_data          (bc_data),
     .ev_tlast_missing (ev_tlast_missing),
     .ev_tlast_early   (ev_tlast_early),
     .ev_sos_misplaced (ev_sos_misplaced),
-    .ev_discard       (ev_discard),
     .close_valid      (close_valid),
     .close_subband    (close_subband),
     .sc_valid         (sc_valid),
+    .sc_flush         (sc_flush),
     .sc_sos           (sc_sos),
     .sc_sel           (sc_sel),
     .credit_return    (credit_return),
@@ -217,7 +216,6 @@ module vieste_bf (
     .bc_slot    (bc_slot[0]),
     .bc_in_band (bc_in_band[0]),
     .bc_close   (bc_close[0]),
-    .bc_discard (bc_discard[0]),
     .bc_data    (bc_data[0]),
     .wgt_data   (weight_data[127:0]),
     .shift      (active_shift[15:0]),
@@ -250,7 +248,6 @@ module vieste_bf (
     .bc_slot    (bc_slot[0]),
     .bc_in_band (bc_in_band[0]),
     .bc_close   (bc_close[0]),
-    .bc_discard (bc_discard[0]),
     .bc_data    (bc_data[0]),
     .wgt_data   (weight_data[255:128]),
     .shift      (active_shift[31:16]),
@@ -283,7 +280,6 @@ module vieste_bf (
     .bc_slot    (bc_slot[0]),
     .bc_in_band (bc_in_band[0]),
     .bc_close   (bc_close[0]),
-    .bc_discard (bc_discard[0]),
     .bc_data    (bc_data[0]),
     .wgt_data   (weight_data[383:256]),
     .shift      (active_shift[47:32]),
@@ -316,7 +312,6 @@ module vieste_bf (
     .bc_slot    (bc_slot[0]),
     .bc_in_band (bc_in_band[0]),
     .bc_close   (bc_close[0]),
-    .bc_discard (bc_discard[0]),
     .bc_data    (bc_data[0]),
     .wgt_data   (weight_data[511:384]),
     .shift      (active_shift[63:48]),
@@ -349,7 +344,6 @@ module vieste_bf (
     .bc_slot    (bc_slot[1]),
     .bc_in_band (bc_in_band[1]),
     .bc_close   (bc_close[1]),
-    .bc_discard (bc_discard[1]),
     .bc_data    (bc_data[1]),
     .wgt_data   (weight_data[639:512]),
     .shift      (active_shift[79:64]),
@@ -382,7 +376,6 @@ module vieste_bf (
     .bc_slot    (bc_slot[1]),
     .bc_in_band (bc_in_band[1]),
     .bc_close   (bc_close[1]),
-    .bc_discard (bc_discard[1]),
     .bc_data    (bc_data[1]),
     .wgt_data   (weight_data[767:640]),
     .shift      (active_shift[95:80]),
@@ -415,7 +408,6 @@ module vieste_bf (
     .bc_slot    (bc_slot[1]),
     .bc_in_band (bc_in_band[1]),
     .bc_close   (bc_close[1]),
-    .bc_discard (bc_discard[1]),
     .bc_data    (bc_data[1]),
     .wgt_data   (weight_data[895:768]),
     .shift      (active_shift[111:96]),
@@ -448,7 +440,6 @@ module vieste_bf (
     .bc_slot    (bc_slot[1]),
     .bc_in_band (bc_in_band[1]),
     .bc_close   (bc_close[1]),
-    .bc_discard (bc_discard[1]),
     .bc_data    (bc_data[1]),
     .wgt_data   (weight_data[1023:896]),
     .shift      (active_shift[127:112]),
@@ -487,6 +478,7 @@ module vieste_bf (
     .tile_beam_index (beam_index),
     .tile_beam_data  (beam_data),
     .sc_valid        (sc_valid),
+    .sc_flush        (sc_flush),
     .sc_sos          (sc_sos),
     .sc_sel          (sc_sel),
     .take_subband    (take_subband),
@@ -588,7 +580,6 @@ module vieste_bf (
     .ev_tlast_missing (ev_tlast_missing),
     .ev_tlast_early   (ev_tlast_early),
     .ev_sos_misplaced (ev_sos_misplaced),
-    .ev_discard       (ev_discard),
     .ev_wt_short      (ev_wt_short),
     .st_swap_pending  (swap_pending),
     .st_active_half   (active_half),

@@ -42,7 +42,7 @@ set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
 
 # The 200 pins take every other track, so that they end below the weight
 # SRAM, whose lower edge the top places 21.6 um above the tile's.
-set broadcast [concat bc_valid [bits bc_slot 4] bc_in_band bc_close bc_discard [bits bc_data 192]]
+set broadcast [concat bc_valid [bits bc_slot 4] bc_in_band bc_close [bits bc_data 192]]
 set broadcast_top [place_group $broadcast 1.02 0.096]
 
 # ----------------------------------------------------------------------------
