@@ -268,7 +268,7 @@ ci-early: tile-early
 	$(MAKE) --no-print-directory $(TOP_EARLY_INPUT)
 	signoff run -j $(NUM_CORES) signoff/vieste_bf.toml --early $(TOP_EARLY_INPUT)
 
-ci: ci-function tile-gpl tile-check tile-scan ci-early xcheck
+ci: ci-function tile-gpl tile-check tile-scan ci-early top-check xcheck
 	TOP_VARIANT=estimate python3 scripts/targets.py synth
 
 # ============================================================================

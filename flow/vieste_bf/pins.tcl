@@ -46,7 +46,7 @@ set centre_north "[um $west_edge]-[um [$regfile xMin]]"
 # South: samples, core clock and reset, beside the feeder
 # ----------------------------------------------------------------------------
 
-set samples [concat [bits smp_tdata 64] smp_tvalid smp_tlast {smp_tuser[0]} smp_tready]
+set samples [concat [bits smp_tdata 64] smp_tvalid smp_tlast smp_tuser smp_tready]
 set_io_pin_constraint -region bottom:$centre_south -pin_names [concat core_clk core_rst_n $samples]
 set_io_pin_constraint -group -order -pin_names $samples
 

@@ -320,6 +320,36 @@ top-image:
 	  TOP_STAGE=$(TOP_STAGE) IMAGE=$(abspath $(or $(IMAGE),$(TOP_WORK)/vieste_bf_$(TOP_STAGE).png))
 
 # ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+# Pin edges, macro order and orientation, channels, keep-outs, signal layers
+# and starting utilization of the floorplan. CI checks the estimate variant,
+# whose tiles have the frozen outline, so it needs no tile run.
+# TOP_CHECK_TILE=views checks the base variant.
+TOP_CHECK_TILE ?= estimate
+
+# Row keep-out around every tile and SRAM, left out of the placeable area
+TOP_KEEPOUT := 1.08
+
+.PHONY: top-check top-check-floorplan
+top-check:
+	$(MAKE) --no-print-directory top-check-floorplan TOP_TILE=$(TOP_CHECK_TILE)
+
+top-check-floorplan: $(TOP_STAMPS)/floorplan.done
+	rm -f $(TOP_REPORTS)/check_cells.txt $(TOP_REPORTS)/check_area.txt
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/utilization.tcl) RUN_LOG_NAME_STEM=check_cells \
+	  DESIGN_DB=$(abspath $(TOP_RESULTS)/1_synth.odb) HALO_UM=$(TOP_KEEPOUT) \
+	  REPORT=$(abspath $(TOP_REPORTS)/check_cells.txt)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/utilization.tcl) RUN_LOG_NAME_STEM=check_area \
+	  DESIGN_DB=$(abspath $(TOP_RESULTS)/2_floorplan.odb) HALO_UM=$(TOP_KEEPOUT) \
+	  REPORT=$(abspath $(TOP_REPORTS)/check_area.txt)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/check_top_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(abspath $(TOP_RESULTS)/2_floorplan.odb) CHECK_KEEPOUT=$(TOP_KEEPOUT) \
+	  CHECK_CELLS=$(abspath $(TOP_REPORTS)/check_cells.txt) CHECK_AREA=$(abspath $(TOP_REPORTS)/check_area.txt) \
+	  CHECK_FLOW=$(abspath $(TOP_FLOW)) CHECK_PENDING=$(abspath signoff/pending)
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
