@@ -73,9 +73,10 @@ tile-final:     $(TILE_STAMPS)/final.done $(TILE_RESULTS)/scan_chains.txt
 $(TILE_STAMPS)/floorplan.sum $(TILE_STAMPS)/place.sum $(TILE_STAMPS)/cts.sum \
 $(TILE_STAMPS)/route.sum: STAGE_SETTINGS = $(TILE_DONT_USE)
 
-# Synthesis reads only the clock period of the constraints
+# Synthesis reads only the clock period of the constraints, and only the
+# file list of the design description, which TILE_RTL follows
 $(TILE_STAMPS)/synth.sum: STAGE_SETTINGS = $(TILE_SYNTH_DONT_USE) $(shell grep -h create_clock constraints/vbf_tile_func.sdc)
-$(TILE_STAMPS)/synth.sum: $(TILE_RTL) designs/vbf_tile.json $(TILE_FLOW)/config.mk FORCE
+$(TILE_STAMPS)/synth.sum: $(TILE_RTL) $(TILE_FLOW)/config.mk FORCE
 	$(content_sum)
 
 $(TILE_STAMPS)/floorplan.sum: $(TILE_SDC) $(TILE_FLOW)/floorplan.mk $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl \
@@ -288,10 +289,15 @@ xcheck:
 # ============================================================================
 
 # Layout, abstract, Liberty, netlist, parasitics and constraints of each
-# level, from the layout that sign-off reads. Nothing is built here, so a
-# file that is missing, or older than its database, fails the level.
-HANDOFF       := build/handoff
-HANDOFF_MODES := func shift
+# level, from the layout that sign-off reads. Only the constraints are
+# written here. Any other file that is missing, or older than its database,
+# fails the level.
+HANDOFF         := build/handoff
+HANDOFF_MODES   := func shift
+HANDOFF_WORK    := build/handoff_work
+HANDOFF_THREADS ?= 2
+HANDOFF_SRAMS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
 # Files written from each level's database, as SOURCE=NAME
 HANDOFF_TILE_DB := $(TILE_RESULTS)/6_final.odb
@@ -324,18 +330,44 @@ if [ $$status -ne 0 ]; then echo "FAIL handoff $(1): these files are written by 
 exit $$status
 endef
 
+# The project's SDC computes its port budgets with the sign-off command's
+# Tcl, which a chip team does not have. Each mode is therefore timed on the
+# database with its parasitics and written out by write_sdc, then read alone
+# by a fresh sta on the netlist, whose figures must agree with the first
+# session. Arguments: level, database, macro Liberty (%corner% for ss, tt or ff)
+define handoff_constraints
+@rm -rf $(HANDOFF_WORK)/$(1)
+@mkdir -p $(HANDOFF_WORK)/$(1)
+@for mode in $(HANDOFF_MODES); do \
+  sdc=$(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc; \
+  export CONSTRAINTS_LEVEL=$(1) CONSTRAINTS_SPEF=$(basename $(2)).spef CONSTRAINTS_MACROS="$(3)" \
+         CONSTRAINTS_SDC=$$sdc CONSTRAINTS_FIGURES=$$sdc.figures; \
+  CONSTRAINTS_STEP=write CONSTRAINTS_DB=$(2) CONSTRAINTS_SOURCE=constraints/$(1)_$$mode.sdc \
+    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/common/handoff_constraints.tcl \
+    > $$sdc.write.log 2>&1 && test -s $$sdc && test -s $$sdc.figures \
+    || { grep -E "^(FAIL|Error|\[ERROR)" $$sdc.write.log || tail -5 $$sdc.write.log; \
+         echo "FAIL handoff $(1): no $$mode constraints written from $(2), see $$sdc.write.log"; exit 1; }; \
+  CONSTRAINTS_STEP=check CONSTRAINTS_NETLIST=$(basename $(2)).v \
+    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/common/handoff_constraints.tcl \
+    > $$sdc.check.log 2>&1 && grep "^PASS handoff" $$sdc.check.log \
+    || { grep -E "^(  |FAIL)" $$sdc.check.log || tail -5 $$sdc.check.log; \
+         echo "FAIL handoff $(1): $$mode constraints do not read alone, see $$sdc.check.log"; exit 1; }; \
+done
+endef
+
 # Arguments: level, database, SOURCE=NAME pairs
 define handoff_copy
 @mkdir -p $(HANDOFF)/$(1)
 @for pair in $(3); do cp $${pair%=*} $(HANDOFF)/$(1)/$${pair#*=}; done
-@cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
+@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
 @{ echo "$(1) hand-off, database written $$(date -r $(2) '+%F %T')"; \
    echo; \
    printf '%-20s %-60s %s\n' File Source Database; \
    for pair in $(3); do printf '%-20s %-60s %s\n' $${pair#*=} $${pair%=*} $(2); done; \
-   for mode in $(HANDOFF_MODES); do printf '%-20s %-60s %s\n' $(1)_$$mode.sdc constraints/$(1)_$$mode.sdc none; done; \
+   for mode in $(HANDOFF_MODES); do printf '%-20s %-60s %s\n' $(1)_$$mode.sdc constraints/$(1)_$$mode.sdc $(2); done; \
    echo; \
-   echo "The constraints also source: $$(grep -h '^source ' $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) | cut -d' ' -f2 | sort -u | xargs)"; \
+   echo "The SDC files were written by OpenSTA from a timing session of each mode on the database and its"; \
+   echo "parasitics at ss, tt and ff, and read back alone on the netlist. They source no other file."; \
  } > $(HANDOFF)/$(1)/MANIFEST
 @echo "handoff $(1): $$(ls $(HANDOFF)/$(1) | wc -l) files in $(HANDOFF)/$(1)"
 endef
@@ -346,6 +378,7 @@ handoff: handoff-vbf_tile handoff-vieste_bf
 handoff-vbf_tile:
 	rm -rf $(HANDOFF)/vbf_tile
 	$(call handoff_check,vbf_tile,$(HANDOFF_TILE_DB),$(HANDOFF_TILE),tile-final tile-views)
+	$(call handoff_constraints,vbf_tile,$(HANDOFF_TILE_DB),)
 	$(call handoff_copy,vbf_tile,$(HANDOFF_TILE_DB),$(HANDOFF_TILE))
 
 # The top's views must come from the hand-off variant, with the current
@@ -367,6 +400,7 @@ handoff-vieste_bf:
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL handoff vieste_bf: the top holds another tile than the one handed off"; fi; \
 	exit $$status
+	$(call handoff_constraints,vieste_bf,$(HANDOFF_TOP_DB),$(HANDOFF_SRAMS) $(TOP_WORK)/tile_views/vbf_tile_%corner%.lib)
 	$(call handoff_copy,vieste_bf,$(HANDOFF_TOP_DB),$(HANDOFF_TOP))
 
 # ============================================================================
