@@ -45,7 +45,8 @@
       "+test=arith",
       "+test=core_reset +seed=3",
       "+test=cfg_reset",
-      "+test=both_resets +seed=7"
+      "+test=both_resets +seed=7",
+      "+test=selection"
     ],
     "data": [
       "tests/cases"

@@ -24,10 +24,12 @@ OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 OP_END = 0x00
 OP_BARRIER = 0x01
 OP_MODE = 0x02
+OP_COMMAND_REPEAT = 0x03
 
 OP_BEAT = 0x10
 OP_SAMPLE_IDLE = 0x11
 OP_SAMPLE_RELEASE = 0x12
+OP_SAMPLE_REPEAT = 0x13
 
 OP_WORD = 0x20
 OP_WEIGHT_IDLE = 0x21
@@ -47,14 +49,18 @@ OP_RESET_RELEASE = 0x41
 EXP_BEAT = 0x10
 EXP_RESET = 0x11
 EXP_ALTERNATIVE = 0x12
+EXP_REPEAT = 0x13
 
 RESET_CORE = 1
 RESET_CFG = 2
 RESET_BOTH = 3
 
-SAMPLE_DEPTH = 32768
-COMMAND_DEPTH = 16384
-EXPECT_DEPTH = 16384
+SAMPLE_FILE_DEPTH = 32768
+COMMAND_FILE_DEPTH = 16384
+EXPECT_FILE_DEPTH = 16384
+SAMPLE_DEPTH = 65536
+COMMAND_DEPTH = 32768
+EXPECT_DEPTH = 32768
 
 NO_DRAIN = 0xFFFFFFFF
 MIN_RESET_PS = 40000
@@ -156,15 +162,38 @@ class Case:
         self.expect = []
         self.flushed = 0
         self.barriers = 0
+        self.sample_count = 0
+        self.command_extra = 0
+        self.expect_count = 0
+        self.last_group = None
 
     # ------------------------------------------------------------------------
     # Output list
     # ------------------------------------------------------------------------
 
+    def expect_record(self, op, item, expanded=1):
+        self.expect.append((op, item))
+        self.expect_count += expanded
+
+    # A subcarrier whose beats equal the previous one's, one source later,
+    # becomes a repeat record.
     def flush(self):
         beats = self.model.beats
-        for beat in beats[self.flushed:]:
-            self.expect.append((EXP_BEAT, beat))
+        for start in range(self.flushed, len(beats), 4):
+            group = beats[start:start + 4]
+            keys = [beat.key() for beat in group]
+            source = group[0].source
+            last = self.last_group
+            if last and last[0] == keys and last[1] + 1 == source and last[2] == len(self.expect):
+                if self.expect[-1][0] == EXP_REPEAT:
+                    self.expect[-1] = (EXP_REPEAT, (4, self.expect[-1][1][1] + 1))
+                    self.expect_count += 4
+                else:
+                    self.expect_record(EXP_REPEAT, (4, 1), 4)
+            else:
+                for beat in group:
+                    self.expect_record(EXP_BEAT, beat)
+            self.last_group = (keys, source, len(self.expect))
         self.flushed = len(beats)
 
     # ------------------------------------------------------------------------
@@ -175,7 +204,11 @@ class Case:
         first = self.model.beat_count == 0
         self.model.beat(data, last, user)
         argument = int(last) | (int(user) << 1) | (int(first) << 2) | (mark << 3) | (gap << 8)
-        self.samples.append((OP_BEAT, argument, data))
+        self.sample_record(OP_BEAT, argument, data)
+
+    def sample_record(self, op, argument, data, expanded=1):
+        self.samples.append((op, argument, data))
+        self.sample_count += expanded
 
     def subcarrier(self, samples, sos=False, gap=0, last_beat=11, tlast=True, sos_beat=0, mark=0):
         bits = subcarrier_bits(samples)
@@ -190,11 +223,23 @@ class Case:
         for index, samples in enumerate(rows):
             self.subcarrier(samples, sos=index == 0, **options)
 
+    def repeated_subcarrier(self, samples, count):
+        """count subcarriers with the same samples, none a start of symbol."""
+        start = len(self.samples)
+        self.subcarrier(samples)
+        block = self.samples[start:]
+        if count > 1:
+            bits = subcarrier_bits(samples)
+            for _ in range(count - 1):
+                for j in range(12):
+                    self.model.beat((bits >> (64 * j)) & MASK64, j == 11, False)
+            self.sample_record(OP_SAMPLE_REPEAT, len(block), count - 1, len(block) * (count - 1))
+
     def sample_idle(self, cycles):
-        self.samples.append((OP_SAMPLE_IDLE, 0, cycles))
+        self.sample_record(OP_SAMPLE_IDLE, 0, cycles)
 
     def sample_after_release(self):
-        self.samples.append((OP_SAMPLE_RELEASE, 0, 0))
+        self.sample_record(OP_SAMPLE_RELEASE, 0, 0)
 
     # ------------------------------------------------------------------------
     # Weight port
@@ -203,6 +248,15 @@ class Case:
     def word(self, address, data, commit=False, gap=0):
         self.model.weight(address, data, commit)
         self.commands.append((OP_WORD, address | (int(commit) << 10), gap, data))
+
+    def repeated_word(self, address, data, count):
+        """count words of one address and value, without a commit."""
+        self.word(address, data)
+        for _ in range(count - 1):
+            self.model.weight(address, data, False)
+        if count > 1:
+            self.commands.append((OP_COMMAND_REPEAT, 1, count - 1, 0))
+            self.command_extra += count - 1
 
     def weight_set(self, words, order=None, commit=True):
         order = list(order) if order is not None else sorted(words)
@@ -260,7 +314,8 @@ class Case:
         reset_value, _ = VbfModel().read(address)
         self.commands.append((OP_CORE_SWEEP, address, value, reset_value | (iterations << 32)))
         self.flush()
-        self.expect.extend([(EXP_RESET, None)] * iterations)
+        for _ in range(iterations):
+            self.expect_record(EXP_RESET, None)
         self.model.core_reset()
         self.flushed = len(self.model.beats)
 
@@ -271,8 +326,8 @@ class Case:
     def barrier(self, drain=False):
         self.barriers += 1
         self.flush()
-        drain_index = len(self.expect) if drain else NO_DRAIN
-        self.samples.append((OP_BARRIER, self.barriers, drain_index))
+        drain_index = self.expect_count if drain else NO_DRAIN
+        self.sample_record(OP_BARRIER, self.barriers, drain_index)
         self.commands.append((OP_BARRIER, self.barriers, drain_index, 0))
 
     def mode(self, ready_on=0, ready_off=0, sample_gaps=False, weight_gaps=False, measure=False):
@@ -290,7 +345,7 @@ class Case:
             raise RuntimeError("a barrier inside a cut segment")
         if kind & RESET_CORE:
             self.flush()
-            self.expect.append((EXP_RESET, None))
+            self.expect_record(EXP_RESET, None)
             self.model.core_reset()
             self.flushed = len(self.model.beats)
         if kind & RESET_CFG:
@@ -323,9 +378,9 @@ class Case:
             late.weight(address, words[address], position == len(order) - 1)
         late_beats = late.beats[late_start:]
 
-        self.expect.append((EXP_ALTERNATIVE, (len(late_beats), len(early_beats))))
+        self.expect_record(EXP_ALTERNATIVE, (len(late_beats), len(early_beats)))
         for beat in late_beats + early_beats:
-            self.expect.append((EXP_BEAT, beat))
+            self.expect_record(EXP_BEAT, beat)
         self.flushed = len(self.model.beats)
 
         start = len(self.model.beats)
@@ -348,14 +403,17 @@ class Case:
 
     def finish(self):
         self.flush()
-        self.samples.append((OP_END, 0, 0))
+        self.sample_record(OP_END, 0, 0)
         self.commands.append((OP_END, 0, 0, 0))
-        self.expect.append((0, None))
-        for label, records, depth in (("samples", self.samples, SAMPLE_DEPTH),
-                                      ("commands", self.commands, COMMAND_DEPTH),
-                                      ("expected beats", self.expect, EXPECT_DEPTH)):
-            if len(records) > depth:
-                raise RuntimeError(f"{self.name}: {len(records)} {label}, the bench holds {depth}")
+        self.expect_record(0, None)
+        for label, count, depth in (("sample records", len(self.samples), SAMPLE_FILE_DEPTH),
+                                    ("samples", self.sample_count, SAMPLE_DEPTH),
+                                    ("command records", len(self.commands), COMMAND_FILE_DEPTH),
+                                    ("commands", len(self.commands) + self.command_extra, COMMAND_DEPTH),
+                                    ("expected records", len(self.expect), EXPECT_FILE_DEPTH),
+                                    ("expected beats", self.expect_count, EXPECT_DEPTH)):
+            if count > depth:
+                raise RuntimeError(f"{self.name}: {count} {label}, the bench holds {depth}")
 
     def lines(self):
         header = f"// Generated by {COMMAND}, do not edit: case {self.name}"
@@ -366,7 +424,7 @@ class Case:
             if op == EXP_BEAT:
                 head = (int(item.last) << 31) | (item.user << 20) | (item.source & 0xFFFFF)
                 expect.append(f"{op:02x}{head:08x}000000{item.data:016x}")
-            elif op == EXP_ALTERNATIVE:
+            elif op in (EXP_ALTERNATIVE, EXP_REPEAT):
                 expect.append(f"{op:02x}{0:08x}000000{item[0]:08x}{item[1]:08x}")
             else:
                 expect.append(f"{op:02x}{0:030x}")
@@ -378,6 +436,7 @@ class Case:
 
     def summary(self):
         beats = sum(1 for op, _ in self.expect if op == EXP_BEAT)
+        beats += sum(4 * item[1] for op, item in self.expect if op == EXP_REPEAT)
         return f"{self.name:12s} {len(self.samples):6d} sample records {len(self.commands):6d} commands {beats:6d} beats"
 
 
@@ -447,6 +506,34 @@ def case_workload():
     case.barrier()
     case.sample_idle(100)
     case.symbol(rows(case, length, 350))
+
+    # one subband and two tail subcarriers, so that every start of symbol
+    # follows a close by two subcarriers
+    case.barrier()
+    case.write_ends([38] * SUBBANDS)
+    case.write(REG_CONTROL, 1)
+    case.barrier()
+    for _ in range(3):
+        case.symbol(rows(case, 40, 350))
+
+    # the same with the next set loading
+    case.barrier()
+    third = random_set(case.rng, 40)
+    order = sorted(third)
+    case.weight_set(third, order[:-1], commit=False)
+    for _ in range(3):
+        case.symbol(rows(case, 40, 350))
+    case.barrier()
+    case.word(order[-1], third[order[-1]], commit=True)
+    case.barrier()
+
+    # every subcarrier closes a subband
+    case.write_ends([1] * SUBBANDS)
+    case.write(REG_CONTROL, 1)
+    case.barrier()
+    case.sample_idle(100)
+    for _ in range(16):
+        case.symbol(rows(case, 2, 350))
     return case
 
 
@@ -729,7 +816,7 @@ def case_subbands():
     # END_0 past the symbol end
     phase([40, 48, 56, 64, 72, 80, 88, 96], 20, 3)
 
-    # discard closes
+    # closes one subcarrier apart
     phase([4, 8, 9, 11, 16, 20, 24, 28], 30, 2, select=True)
 
     # ends not increasing
@@ -860,12 +947,17 @@ def corner_set(patterns):
     """Subbands 0 to 3 and 5 to 7: beams of group k mod 4 carry pattern k, the rest are zero.
 
     Even beams use antenna (beam) alone, odd beams all 32 antennas. Subband 4 holds the
-    beams for the subband sum saturation: beam 5 at full scale, beam 6 just below it.
+    beams that take the history to its limit: beam 5 at full scale, beam 4 just below it
+    with a shift of 6, and beam 6 further below.
     """
     def weight(beam, subband, antenna):
         if subband == 4:
             if beam == 5:
                 return (127, 0)
+            if beam == 4 and antenna < 8:
+                return (127, 0)
+            if beam == 4 and antenna == 8:
+                return (5, 0)
             if beam == 6 and antenna == 0:
                 return (15, 0)
             if beam in (1, 2, 3) and antenna == beam:
@@ -913,14 +1005,23 @@ def case_arith():
     for _ in range(2):
         case.symbol([corner, positive, mixed, odd] * 8)
 
-    # subband sum saturation
+    # History at its limit
+    # After the second close beams 4 and 5 are both above 2^32 - 1, beam 5
+    # the higher, so the limit turns their order into a tie won by beam 4.
     case.barrier()
-    case.write_ends([0, 0, 0, 0, 520, 520, 520, 520])
-    case.write_shifts([0] * BEAMS)
+    case.write_ends([0, 0, 0, 0, 2200, 2200, 2200, 2200])
+    case.write_shifts([6 if beam == 4 else 0 for beam in range(BEAMS)])
     case.write(REG_CONTROL, 1)
     case.barrier()
-    case.symbol([corner] * 524)
+    case.subcarrier(corner, sos=True)
+    case.repeated_subcarrier(corner, 2199)
+    case.subcarrier(corner, sos=True)
+    if case.model.selection[4][:3] != [5, 4, 6]:
+        raise RuntimeError(f"the first close leaves subband 4 at {case.model.selection[4]}")
+    case.repeated_subcarrier(corner, 2199)
     case.symbol([corner] * 4)
+    if case.model.selection[4][:3] != [4, 5, 6]:
+        raise RuntimeError(f"the limit leaves subband 4 at {case.model.selection[4]}")
     case.barrier()
     case.poll(REG_SELECT + 8)
     case.poll(REG_SELECT + 9)
@@ -1022,6 +1123,27 @@ def case_core_reset():
     case.read(REG_SHIFT + 1)
     case.read(REG_STATUS)
     case.barrier()
+
+    # Eight resets under full traffic
+    # Weight words are offered in every cycle, and every other round holds
+    # the beam stream off at random.
+    for round_number in range(8):
+        if round_number % 2:
+            case.mode(ready_on=6, ready_off=10)
+        else:
+            case.mode()
+        configure(case, ends, shifts)
+        load_first_set(case, random_set(case.rng, 30))
+        case.reset_assert(RESET_CORE, 100, 1200)
+        case.repeated_word(case.rng.randrange(1024), case.rng.getrandbits(128), 1400)
+        for _ in range(4):
+            case.symbol(rows(case, length, 300))
+        case.reset_cut(hold_ps=case.rng.randint(40000, 80000))
+        case.cfg_after_release(RESET_CORE)
+        case.sample_after_release()
+        case.weight_after_release()
+        case.barrier()
+    case.mode()
     return case
 
 
@@ -1102,8 +1224,89 @@ def case_both_resets():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Run 11: selection updates
+# ----------------------------------------------------------------------------
+
+def ramp_set():
+    """Beam n takes antenna n alone, with an I weight of 96 + n."""
+    return build_set(lambda beam, subband, antenna: (96 + beam, 0) if antenna == beam else (0, 0))
+
+
+def strong_row(rng, loud):
+    row = [(rng.randint(-20, 20), rng.randint(-20, 20)) for _ in range(ANTENNAS)]
+    for antenna in loud:
+        row[antenna] = rng.choice([(1500, 0), (0, 1500), (-1500, 0), (0, -1500)])
+    return row
+
+
+def quiet_core_reset(case):
+    case.barrier(drain=True)
+    case.reset_assert(RESET_CORE, 20, 40)
+    case.reset_cut()
+    case.cfg_after_release(RESET_CORE)
+    case.sample_after_release()
+    case.weight_after_release()
+    case.barrier()
+
+
+def case_selection():
+    case = Case("selection", 1111)
+    strongest = list(range(31, 23, -1))
+
+    # History of sums above 2^40
+    # Beam n >= 16 gives I = Q = 250 (40 + n) on every subcarrier, so its sum
+    # over 3,000 subcarriers lies between 2^40.1 and 2^40.8 and rises with n.
+    def wide(beam, subband, antenna):
+        if beam >= 16:
+            return (40 + beam, 0)
+        return (20, 0) if antenna == beam else (0, 0)
+
+    configure(case, [4095] * SUBBANDS, [7] * BEAMS)
+    load_first_set(case, build_set(wide))
+    flat = [(1000, 1000)] * ANTENNAS
+    case.subcarrier(flat, sos=True)
+    case.repeated_subcarrier(flat, 2999)
+    case.subcarrier(flat, sos=True)
+    if case.model.selection[0] != strongest:
+        raise RuntimeError(f"3,000 subcarriers select {case.model.selection[0]}")
+    case.barrier()
+    case.poll(REG_SELECT)
+    case.poll(REG_SELECT + 1)
+
+    # One subband, where each start of symbol closes the subband it opens
+    # Symbol m has antennas 8 (m + 1) to 8 (m + 1) + 7 strong, and the next
+    # symbol carries those beams. The second pass pauses before each start.
+    for idle in (False, True):
+        quiet_core_reset(case)
+        configure(case, [4095] * SUBBANDS, [6] * BEAMS)
+        load_first_set(case, ramp_set())
+        for m in range(4):
+            if idle:
+                case.sample_idle(case.rng.randint(100, 300))
+            loud = range(8 * (m + 1), min(8 * (m + 2), ANTENNAS))
+            case.symbol([strong_row(case.rng, loud) for _ in range(24)])
+            if m > 0 and case.model.taken[0] != list(range(8 * m + 7, 8 * m - 1, -1)):
+                raise RuntimeError(f"symbol {m} carries {case.model.taken[0]}")
+
+    # Subbands of one subcarrier after a subband of eight
+    case.barrier()
+    configure(case, list(range(8, 16)), [6] * BEAMS)
+    case.barrier()
+    for _ in range(8):
+        case.symbol([strong_row(case.rng, range(24, 32)) for _ in range(15)])
+    if any(selection != strongest for selection in case.model.selection):
+        raise RuntimeError(f"one-subcarrier subbands select {case.model.selection}")
+    case.barrier()
+    for address in range(REG_SELECT, REG_SELECT + 2 * SUBBANDS):
+        case.poll(address)
+    case.poll(REG_STATUS)
+    return case
+
+
 CASES = [case_workload, case_backpressure, case_weights, case_apply, case_subbands,
-         case_framing, case_arith, case_core_reset, case_cfg_reset, case_both_resets]
+         case_framing, case_arith, case_core_reset, case_cfg_reset, case_both_resets,
+         case_selection]
 
 
 def main():

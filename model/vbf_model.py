@@ -19,9 +19,8 @@ SET_WORDS = 1024
 TLAST_MISSING = 1 << 0
 TLAST_EARLY = 1 << 1
 SOS_MISPLACED = 1 << 2
-DISCARD = 1 << 3
 WT_SHORT = 1 << 4
-STICKY_BITS = 0x1F
+STICKY_BITS = TLAST_MISSING | TLAST_EARLY | SOS_MISPLACED | WT_SHORT
 
 REG_CONTROL = 0x00
 REG_STATUS = 0x01
@@ -30,6 +29,7 @@ REG_END = 0x08
 REG_SELECT = 0x20
 
 RESET_END = 4095
+HISTORY_MAX = (1 << 32) - 1
 
 
 def signed(value, bits):
@@ -143,10 +143,8 @@ class VbfModel:
 
         self.running = False
         self.index = 0
-        self.processed = 0
         self.open_subband = None
         self.open_sums = [0] * BEAMS
-        self.last_kept = None
         self.history = [[0] * BEAMS for _ in range(SUBBANDS)]
         self.history_valid = [False] * SUBBANDS
         self.selection = [list(range(RANKS)) for _ in range(SUBBANDS)]
@@ -315,14 +313,15 @@ class VbfModel:
             self.taken = [None] * SUBBANDS
         else:
             self.index += 1
-        position = self.processed
-        self.processed += 1
 
         subband = self.subband_of(self.index)
         in_band = subband is not None
         weight_subband = subband if in_band else 7
 
-        # selection is taken before this subcarrier's own close
+        # close of the open subband, ahead of this subcarrier's take
+        if self.open_subband is not None and (sos or not in_band or subband != self.open_subband):
+            self.close(self.open_subband)
+
         if self.taken[weight_subband] is None:
             self.taken[weight_subband] = list(self.selection[weight_subband])
         ranks = self.taken[weight_subband]
@@ -339,10 +338,6 @@ class VbfModel:
             parts.append((i_part, q_part))
             energy.append(i_part * i_part + q_part * q_part)
 
-        # close of the open subband
-        if self.open_subband is not None and (sos or not in_band or subband != self.open_subband):
-            self.close(self.open_subband, position)
-
         if in_band:
             if self.open_subband is None:
                 self.open_subband = subband
@@ -357,18 +352,14 @@ class VbfModel:
             user = low | (high << 5) | ((1 << 10) if sos and k == 0 else 0)
             self.beats.append(Beat(data, user, k == 3, source))
 
-    def close(self, subband, position):
+    def close(self, subband):
         self.open_subband = None
-        if self.last_kept is not None and position - self.last_kept < 4:
-            self.sticky |= DISCARD
-            return
-        self.last_kept = position
         start = self.history[subband] if self.history_valid[subband] else [0] * BEAMS
         updated = []
         for beam in range(BEAMS):
-            s_value = min(self.open_sums[beam] >> 8, 0xFFFFFFFF)
             e_value = start[beam]
-            updated.append(e_value - (e_value >> 3) + (s_value >> 3))
+            e_next = e_value - (e_value >> 3) + (self.open_sums[beam] >> 11)
+            updated.append(min(e_next, HISTORY_MAX))
         self.history[subband] = updated
         self.history_valid[subband] = True
         self.selection[subband] = rank_beams(updated)

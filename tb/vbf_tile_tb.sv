@@ -11,11 +11,10 @@ module vbf_tile_tb;
   localparam int          MAX_REPORTS   = 10;
   localparam int          ERROR_LIMIT   = 100;
   localparam int          RANDOM_COUNT  = 1000;
-  localparam int          HOT_COUNT     = 560;
-  localparam int          CYCLE_LIMIT   = 100000;
+  localparam int          HOT_COUNT     = 2100;
+  localparam int          CYCLE_LIMIT   = 150000;
   localparam int          RESET_EARLY   = 200;
   localparam int          RESET_SPREAD  = 500;
-  localparam logic [63:0] HELD_MAX      = 64'hFFFF_FFFF;
 
   // A held value leaves the tile one cycle after it is read, so an update at
   // T + 6 is seen by a value that leaves at T + 7 or later.
@@ -39,7 +38,6 @@ module vbf_tile_tb;
   logic [3:0]   bc_slot    = '0;
   logic         bc_in_band = 1'b0;
   logic         bc_close   = 1'b0;
-  logic         bc_discard = 1'b0;
   logic [191:0] bc_data    = '0;
   logic [127:0] wgt_data   = '0;
   logic [15:0]  shift      = '0;
@@ -60,7 +58,6 @@ module vbf_tile_tb;
     .bc_slot    (bc_slot),
     .bc_in_band (bc_in_band),
     .bc_close   (bc_close),
-    .bc_discard (bc_discard),
     .bc_data    (bc_data),
     .wgt_data   (wgt_data),
     .shift      (shift),
@@ -91,7 +88,6 @@ module vbf_tile_tb;
   logic [3:0]   next_slot;
   logic         next_in_band;
   logic         next_close;
-  logic         next_discard;
   logic [191:0] next_data;
   logic [127:0] next_weight;
   logic [15:0]  next_shift;
@@ -109,17 +105,16 @@ module vbf_tile_tb;
   logic [127:0] slot_weight [16];
   logic         carrier_in_band;
   logic         carrier_close;
-  logic         carrier_discard;
   logic [15:0]  carrier_shift;
 
   // stimulus reach
   int beams_checked;
   int esums_checked;
-  int held_saturated;
+  int held_high;
+  int sums_over;
   int positive_saturated;
   int negative_saturated;
-  int kept_closes;
-  int discard_closes;
+  int closes;
   int resets_applied;
   int resets_mid_carrier;
 
@@ -138,7 +133,6 @@ module vbf_tile_tb;
   logic [63:0] energy_sum      [4];
   logic        model_in_band;
   logic        model_close;
-  logic        model_discard;
   logic [15:0] model_shift;
 
   int          held_since [4][HISTORY];
@@ -221,7 +215,6 @@ module vbf_tile_tb;
     if (bc_slot == 4'd0) begin
       model_in_band = bc_in_band;
       model_close   = bc_close;
-      model_discard = bc_discard;
       model_shift   = shift;
     end
 
@@ -253,17 +246,16 @@ module vbf_tile_tb;
     energy = longint'($signed(part_real)) * longint'($signed(part_real))
            + longint'($signed(part_imag)) * longint'($signed(part_imag));
 
+    // A legal sum stays below 2^43, so S >> 3 fits the held value exactly
     if (model_close) begin
-      if (!model_discard) begin
-        scaled = energy_sum[beam] >> 8;
-        held_push(beam, cycle + 6, (scaled > HELD_MAX) ? 32'hFFFF_FFFF : scaled[31:0]);
-        if (scaled >= HELD_MAX)
-          held_saturated++;
-        if (beam == 0)
-          kept_closes++;
-      end else if (beam == 0) begin
-        discard_closes++;
-      end
+      scaled = energy_sum[beam] >> 11;
+      if (scaled[63:32] != '0)
+        sums_over++;
+      held_push(beam, cycle + 6, scaled[31:0]);
+      if (scaled[31])
+        held_high++;
+      if (beam == 0)
+        closes++;
       energy_sum[beam] = model_in_band ? 64'(energy) : '0;
     end else if (model_in_band) begin
       energy_sum[beam] += 64'(energy);
@@ -338,7 +330,6 @@ module vbf_tile_tb;
     next_slot    = 4'($urandom);
     next_in_band = 1'($urandom);
     next_close   = 1'($urandom);
-    next_discard = 1'($urandom);
     next_data    = random_192();
     next_weight  = random_128();
     next_shift   = 16'($urandom);
@@ -353,7 +344,6 @@ module vbf_tile_tb;
     if (slot == 0) begin
       next_in_band = carrier_in_band;
       next_close   = carrier_close;
-      next_discard = carrier_discard;
       next_shift   = carrier_shift;
     end
   endfunction
@@ -384,7 +374,6 @@ module vbf_tile_tb;
     bc_slot    = next_slot;
     bc_in_band = next_in_band;
     bc_close   = next_close;
-    bc_discard = next_discard;
     bc_data    = next_data;
     wgt_data   = next_weight;
     shift      = next_shift;
@@ -556,30 +545,26 @@ module vbf_tile_tb;
       endcase
       carrier_in_band = chance(70);
       carrier_close   = chance(after_reset ? 50 : 30);
-      carrier_discard = chance(40);
       send_carrier(kind, 15);
       after_reset = reset_taken;
     end
   endtask
 
-  // One subband long enough to take every held value past 2^32 - 1.
+  // One subband long enough to take every sum past 2^42, which sets the
+  // top bit of the held values.
   task automatic hot_phase();
     resets_enabled = 1'b0;
 
     carrier_in_band = 1'b1;
     carrier_close   = 1'b1;
-    carrier_discard = 1'($urandom);
     send_carrier(KIND_HOT, 5);
 
     carrier_close = 1'b0;
-    for (int n = 0; n < HOT_COUNT; n++) begin
-      carrier_discard = 1'($urandom);
+    for (int n = 0; n < HOT_COUNT; n++)
       send_carrier(KIND_HOT, 5);
-    end
 
     carrier_in_band = 1'($urandom);
     carrier_close   = 1'b1;
-    carrier_discard = 1'b0;
     send_carrier(KIND_RANDOM, 15);
 
     resets_enabled = 1'b1;
@@ -638,16 +623,18 @@ module vbf_tile_tb;
     request_at = 0;
     idle_cycles(12);
 
-    if (beams_checked == 0 || esums_checked == 0 || held_saturated == 0
+    if (sums_over != 0)
+      report($sformatf("%0d subband sums of the stimulus reach 2^43", sums_over));
+    if (beams_checked == 0 || esums_checked == 0 || held_high == 0
         || positive_saturated == 0 || negative_saturated == 0
-        || kept_closes == 0 || discard_closes == 0 || resets_mid_carrier == 0)
-      report($sformatf("stimulus missed a case: beams %0d esums %0d held_saturated %0d saturated %0d/%0d closes %0d/%0d mid-carrier resets %0d",
-                       beams_checked, esums_checked, held_saturated, positive_saturated,
-                       negative_saturated, kept_closes, discard_closes, resets_mid_carrier));
+        || closes == 0 || resets_mid_carrier == 0)
+      report($sformatf("stimulus missed a case: beams %0d esums %0d held_high %0d saturated %0d/%0d closes %0d mid-carrier resets %0d",
+                       beams_checked, esums_checked, held_high, positive_saturated,
+                       negative_saturated, closes, resets_mid_carrier));
 
-    $display("cycles %0d, beams %0d, held values %0d, resets %0d (%0d mid-carrier), closes %0d kept %0d discarded",
-             cycle_number, beams_checked, esums_checked, resets_applied, resets_mid_carrier,
-             kept_closes, discard_closes);
+    $display("cycles %0d, beams %0d, held values %0d (%0d above 2^31), resets %0d (%0d mid-carrier), closes %0d",
+             cycle_number, beams_checked, esums_checked, held_high, resets_applied, resets_mid_carrier,
+             closes);
     if (errors != 0)
       $display("BENCH FAIL: %0d mismatches", errors);
     else

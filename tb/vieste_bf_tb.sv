@@ -13,9 +13,11 @@ module vieste_bf_tb;
   localparam logic [7:0] OP_END            = 8'h00;
   localparam logic [7:0] OP_BARRIER        = 8'h01;
   localparam logic [7:0] OP_MODE           = 8'h02;
+  localparam logic [7:0] OP_COMMAND_REPEAT = 8'h03;
   localparam logic [7:0] OP_BEAT           = 8'h10;
   localparam logic [7:0] OP_SAMPLE_IDLE    = 8'h11;
   localparam logic [7:0] OP_SAMPLE_RELEASE = 8'h12;
+  localparam logic [7:0] OP_SAMPLE_REPEAT  = 8'h13;
   localparam logic [7:0] OP_WORD           = 8'h20;
   localparam logic [7:0] OP_WEIGHT_IDLE    = 8'h21;
   localparam logic [7:0] OP_WEIGHT_RELEASE = 8'h22;
@@ -33,22 +35,28 @@ module vieste_bf_tb;
   localparam logic [7:0] EXP_BEAT          = 8'h10;
   localparam logic [7:0] EXP_RESET         = 8'h11;
   localparam logic [7:0] EXP_ALTERNATIVE   = 8'h12;
+  localparam logic [7:0] EXP_REPEAT        = 8'h13;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_CFG  = 2;
 
-  localparam int SAMPLE_DEPTH  = 32768;
-  localparam int COMMAND_DEPTH = 16384;
-  localparam int EXPECT_DEPTH  = 16384;
-  localparam int SOURCE_DEPTH  = 8192;
+  localparam int SAMPLE_FILE_DEPTH  = 32768;
+  localparam int COMMAND_FILE_DEPTH = 16384;
+  localparam int EXPECT_FILE_DEPTH  = 16384;
+  localparam int SAMPLE_DEPTH       = 65536;
+  localparam int COMMAND_DEPTH      = 32768;
+  localparam int EXPECT_DEPTH       = 32768;
+  localparam int SOURCE_DEPTH       = 8192;
 
-  localparam int  ACCESS_LIMIT = 2000;
-  localparam int  STALL_LIMIT  = 40000;
-  localparam int  MAX_ERRORS   = 8;
-  localparam real CFG_PERIOD   = 10.0;
-  localparam real CFG_DRIVE    = 1.0;
-  localparam real RESET_NS     = 40.0;
-  localparam real ACK_GRACE_NS = 30.0;
+  localparam int  ACCESS_LIMIT  = 2000;
+  localparam int  STALL_LIMIT   = 40000;
+  localparam int  MAX_ERRORS    = 8;
+  localparam int  LATENCY_LIMIT = 44;
+  localparam int  READY_SETTLE  = 200;
+  localparam real CFG_PERIOD    = 10.0;
+  localparam real CFG_DRIVE     = 1.0;
+  localparam real RESET_NS      = 40.0;
+  localparam real ACK_GRACE_NS  = 30.0;
 
   localparam int SAMPLE  = 0;
   localparam int WEIGHT  = 1;
@@ -92,6 +100,15 @@ module vieste_bf_tb;
   logic         ctl_ack;
   logic [31:0]  ctl_rdata;
 
+  // Both input streams are offered in every cycle of a core reset, so that
+  // a ready output would take a transfer.
+  logic         reset_offer = 1'b1;
+  logic         smp_valid_in;
+  logic         wt_valid_in;
+
+  assign smp_valid_in = smp_tvalid | reset_offer;
+  assign wt_valid_in  = wt_valid | reset_offer;
+
   vieste_bf dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
@@ -101,7 +118,7 @@ module vieste_bf_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out),
     .smp_tdata  (smp_tdata),
-    .smp_tvalid (smp_tvalid),
+    .smp_tvalid (smp_valid_in),
     .smp_tready (smp_tready),
     .smp_tlast  (smp_tlast),
     .smp_tuser  (smp_tuser),
@@ -110,7 +127,7 @@ module vieste_bf_tb;
     .bm_tready  (bm_tready),
     .bm_tlast   (bm_tlast),
     .bm_tuser   (bm_tuser),
-    .wt_valid   (wt_valid),
+    .wt_valid   (wt_valid_in),
     .wt_ready   (wt_ready),
     .wt_addr    (wt_addr),
     .wt_data    (wt_data),
@@ -127,9 +144,13 @@ module vieste_bf_tb;
   // Case files
   // ==========================================================================
 
-  logic [95:0]  sample_mem  [SAMPLE_DEPTH];
-  logic [191:0] command_mem [COMMAND_DEPTH];
-  logic [127:0] expect_mem  [EXPECT_DEPTH];
+  logic [95:0]  sample_file  [SAMPLE_FILE_DEPTH];
+  logic [191:0] command_file [COMMAND_FILE_DEPTH];
+  logic [127:0] expect_file  [EXPECT_FILE_DEPTH];
+
+  logic [95:0]  sample_mem   [SAMPLE_DEPTH];
+  logic [191:0] command_mem  [COMMAND_DEPTH];
+  logic [127:0] expect_mem   [EXPECT_DEPTH];
 
   string test_name;
   real   core_period;
@@ -142,6 +163,93 @@ module vieste_bf_tb;
       return 0;
     $fclose(handle);
     return 1;
+  endfunction
+
+  // A repeat record copies the block of records in front of it again, and
+  // each copy of a beam record moves to the next subcarrier. Each expansion
+  // returns 0 when its memory overflows, a repeat has nothing in front of it
+  // or the file has no end record.
+  function automatic bit expand_samples();
+    int out;
+    int size;
+    out = 0;
+    for (int i = 0; i < SAMPLE_FILE_DEPTH; i++) begin
+      if (sample_file[i][95:88] == OP_SAMPLE_REPEAT) begin
+        size = int'(sample_file[i][87:64]);
+        for (int copy = 0; copy < int'(sample_file[i][31:0]); copy++) begin
+          for (int k = 0; k < size; k++) begin
+            if (out >= SAMPLE_DEPTH || out < size)
+              return 0;
+            sample_mem[out] = sample_mem[out - size];
+            out++;
+          end
+        end
+      end else begin
+        if (out >= SAMPLE_DEPTH)
+          return 0;
+        sample_mem[out] = sample_file[i];
+        out++;
+        if (sample_file[i][95:88] == OP_END)
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit expand_commands();
+    int out;
+    int size;
+    out = 0;
+    for (int i = 0; i < COMMAND_FILE_DEPTH; i++) begin
+      if (command_file[i][191:184] == OP_COMMAND_REPEAT) begin
+        size = int'(command_file[i][183:160]);
+        for (int copy = 0; copy < int'(command_file[i][159:128]); copy++) begin
+          for (int k = 0; k < size; k++) begin
+            if (out >= COMMAND_DEPTH || out < size)
+              return 0;
+            command_mem[out] = command_mem[out - size];
+            out++;
+          end
+        end
+      end else begin
+        if (out >= COMMAND_DEPTH)
+          return 0;
+        command_mem[out] = command_file[i];
+        out++;
+        if (command_file[i][191:184] == OP_END)
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit expand_expected();
+    int out;
+    int size;
+    out = 0;
+    for (int i = 0; i < EXPECT_FILE_DEPTH; i++) begin
+      if (expect_file[i][127:120] == EXP_REPEAT) begin
+        size = int'(expect_file[i][63:32]);
+        for (int copy = 0; copy < int'(expect_file[i][31:0]); copy++) begin
+          for (int k = 0; k < size; k++) begin
+            if (out >= EXPECT_DEPTH || out < size)
+              return 0;
+            expect_mem[out] = expect_mem[out - size];
+            if (expect_mem[out][127:120] == EXP_BEAT)
+              expect_mem[out][107:88] = expect_mem[out][107:88] + 20'd1;
+            out++;
+          end
+        end
+      end else begin
+        if (out >= EXPECT_DEPTH)
+          return 0;
+        expect_mem[out] = expect_file[i];
+        out++;
+        if (expect_file[i][127:120] == EXP_END)
+          return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // ==========================================================================
@@ -241,7 +349,10 @@ module vieste_bf_tb;
 
   // sample accounting
   int     subcarriers;
+  int     current_source;
   longint accept_cycle [SOURCE_DEPTH];
+  bit     full_rate    [SOURCE_DEPTH];
+  longint last_beat_cycle;
   longint window_start_cycle;
   longint window_end_cycle;
   int     window_start_count;
@@ -255,6 +366,7 @@ module vieste_bf_tb;
   int     beat_in_subcarrier;
   longint valid_since;
   bit     valid_seen;
+  longint ready_low_cycle;
   int     latency_max;
   int     latency_count;
   bit     alt_active;
@@ -271,6 +383,7 @@ module vieste_bf_tb;
 
   task automatic core_reset_assert();
     core_rst_n       = 1'b0;
+    reset_offer      = 1'b1;
     smp_tvalid       = 1'b0;
     wt_valid         = 1'b0;
     core_assert_time = $realtime;
@@ -279,8 +392,19 @@ module vieste_bf_tb;
 
   task automatic core_reset_release();
     core_rst_n        = 1'b1;
+    reset_offer       = 1'b0;
     core_release_time = $realtime;
   endtask
+
+  // A reset starts at a random point of a core cycle, away from both edges
+  // and counted from the drive point.
+  function automatic real reset_offset();
+    real offset;
+    do
+      offset = real'($urandom_range(95, 5)) / 100.0;
+    while ((offset > 0.27 && offset < 0.33) || (offset > 0.77 && offset < 0.83));
+    return offset * core_period;
+  endfunction
 
   task automatic cfg_reset_assert();
     cfg_rst_n       = 1'b0;
@@ -339,10 +463,13 @@ module vieste_bf_tb;
     return core_cut > passed;
   endfunction
 
+  // A subcarrier counts as full rate when its beats follow in consecutive cycles
   task automatic beat_accepted(logic [23:0] argument, longint at);
     last_progress = at;
     if (argument[2]) begin
+      current_source = subcarriers;
       accept_cycle[subcarriers % SOURCE_DEPTH] = at;
+      full_rate[subcarriers % SOURCE_DEPTH]    = 1'b1;
       if (argument[3]) begin
         window_start_count = subcarriers;
         window_start_time  = $realtime;
@@ -354,7 +481,10 @@ module vieste_bf_tb;
         window_end_cycle = at;
       end
       subcarriers++;
+    end else if (at != last_beat_cycle + 1) begin
+      full_rate[current_source % SOURCE_DEPTH] = 1'b0;
     end
+    last_beat_cycle = at;
   endtask
 
   initial begin : sample_player
@@ -425,9 +555,11 @@ module vieste_bf_tb;
               end
               core_step();
             end
+            // A reset that starts after the ready was seen leaves nothing to count
             if (taken) begin
               core_step();
-              beat_accepted(argument, taken_at);
+              if (!sample_cut(passed))
+                beat_accepted(argument, taken_at);
             end
           end
           if (!taken || sample_mem[index + 1][95:88] != OP_BEAT)
@@ -849,7 +981,7 @@ module vieste_bf_tb;
           delay = int'(value) + int'($urandom_range(data[31:0] - value, 0));
           repeat (delay)
             core_step();
-          #(0.1 * core_period);
+          #(reset_offset());
           if (kind & RESET_CORE) begin
             core_cut = int'(data[63:32]);
             core_reset_assert();
@@ -955,15 +1087,24 @@ module vieste_bf_tb;
     valid_seen         = 1'b0;
   endtask
 
+  // Latency is judged for every full-rate subcarrier accepted at least
+  // READY_SETTLE cycles after bm_tready was last 0, and up to its first beat.
   task automatic accept_beam(int index);
     logic [127:0] record;
+    int           source;
     int           latency;
     record = expect_mem[index];
     if (beat_in_subcarrier == 0) begin
-      latency = int'(valid_since - accept_cycle[int'(record[107:88]) % SOURCE_DEPTH]);
-      if (latency > latency_max)
-        latency_max = latency;
-      latency_count++;
+      source  = int'(record[107:88]);
+      latency = int'(valid_since - accept_cycle[source % SOURCE_DEPTH]);
+      if (full_rate[source % SOURCE_DEPTH] && ready_low_cycle + READY_SETTLE < accept_cycle[source % SOURCE_DEPTH]) begin
+        if (latency > latency_max)
+          latency_max = latency;
+        latency_count++;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("subcarrier %0d has its first beam beat valid %0d cycles after beat 0, at most %0d allowed",
+                         source, latency, LATENCY_LIMIT));
+      end
     end
     beat_in_subcarrier = record[119] ? 0 : beat_in_subcarrier + 1;
     beats_checked++;
@@ -977,6 +1118,8 @@ module vieste_bf_tb;
     wait (started);
     forever begin
       @(negedge core_clk);
+      if (!bm_tready)
+        ready_low_cycle = cycle;
       if (bm_tvalid && !valid_seen) begin
         valid_seen  = 1'b1;
         valid_since = cycle;
@@ -1043,16 +1186,62 @@ module vieste_bf_tb;
       core_edges_after <= core_edges_after + 1;
   end
 
+  // Port handshakes at every core_clk edge of a core reset, power-up
+  // included. One error is given for each reset, with its counts.
+  int  reset_smp_ready;
+  int  reset_smp_taken;
+  int  reset_wt_ready;
+  int  reset_wt_taken;
+  int  reset_bm_valid;
+  int  reset_edges;
+  int  reset_violations;
+  bit  in_reset = 1'b0;
+  real reset_start;
+
+  always @(posedge core_clk) begin
+    if (started && !core_rst_n) begin
+      if (!in_reset) begin
+        in_reset        = 1'b1;
+        reset_start     = core_assert_time;
+        reset_smp_ready = 0;
+        reset_smp_taken = 0;
+        reset_wt_ready  = 0;
+        reset_wt_taken  = 0;
+        reset_bm_valid  = 0;
+      end
+      reset_edges++;
+      if (smp_tready) begin
+        reset_smp_ready++;
+        if (smp_valid_in)
+          reset_smp_taken++;
+      end
+      if (wt_ready) begin
+        reset_wt_ready++;
+        if (wt_valid_in)
+          reset_wt_taken++;
+      end
+      if (bm_tvalid)
+        reset_bm_valid++;
+    end else if (in_reset) begin
+      in_reset = 1'b0;
+      if (reset_smp_ready + reset_wt_ready + reset_bm_valid > 0) begin
+        reset_violations++;
+        fail($sformatf("core reset from %0.3f ns: smp_tready 1 at %0d edges (%0d beats taken), wt_ready 1 at %0d (%0d words taken), bm_tvalid 1 at %0d",
+                       reset_start, reset_smp_ready, reset_smp_taken, reset_wt_ready, reset_wt_taken, reset_bm_valid));
+      end
+    end
+  end
+
   always @(negedge core_clk) begin
     if (checking) begin
-      // low from the fourth edge of a reset until its release has passed the synchronizer
-      if ((!core_rst_n && $realtime > core_assert_time + 4.5 * core_period) || (core_rst_n && core_edges_after < 2)) begin
+      // still low until the release has passed the synchronizer
+      if (core_rst_n && core_edges_after < 2) begin
         if (smp_tready)
-          fail("smp_tready is high during a core reset");
+          fail("smp_tready is high before a core reset release has passed the synchronizer");
         if (wt_ready)
-          fail("wt_ready is high during a core reset");
+          fail("wt_ready is high before a core reset release has passed the synchronizer");
         if (bm_tvalid)
-          fail("bm_tvalid is high during a core reset");
+          fail("bm_tvalid is high before a core reset release has passed the synchronizer");
       end
 
       // beam beat held until taken
@@ -1146,6 +1335,8 @@ module vieste_bf_tb;
     core_edges_after   = 0;
     last_progress      = 0;
     subcarriers        = 0;
+    current_source     = 0;
+    last_beat_cycle    = 0;
     window_start_count = 0;
     window_end_count   = 0;
     window_start_time  = 0.0;
@@ -1157,8 +1348,13 @@ module vieste_bf_tb;
     beat_in_subcarrier = 0;
     valid_since        = 0;
     valid_seen         = 1'b0;
+    ready_low_cycle    = -longint'(READY_SETTLE) - 1;
     latency_max        = 0;
     latency_count      = 0;
+    reset_offer        = 1'b1;
+    in_reset           = 1'b0;
+    reset_edges        = 0;
+    reset_violations   = 0;
     alt_active         = 1'b0;
     alt_late_alive     = 1'b0;
     alt_early_alive    = 1'b0;
@@ -1171,8 +1367,10 @@ module vieste_bf_tb;
       arrived[i]  = 0;
       finished[i] = 1'b0;
     end
-    for (int i = 0; i < SOURCE_DEPTH; i++)
+    for (int i = 0; i < SOURCE_DEPTH; i++) begin
       accept_cycle[i] = 0;
+      full_rate[i]    = 1'b0;
+    end
 
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
@@ -1209,15 +1407,27 @@ module vieste_bf_tb;
       $display("BENCH FAIL: case files %s.*.hex not found", base);
       $finish;
     end
+    // Words that the files leave unwritten read as no valid code, so a file
+    // without its end record fails the expansion.
+    for (int i = 0; i < SAMPLE_FILE_DEPTH; i++)
+      sample_file[i] = '1;
+    for (int i = 0; i < COMMAND_FILE_DEPTH; i++)
+      command_file[i] = '1;
+    for (int i = 0; i < EXPECT_FILE_DEPTH; i++)
+      expect_file[i] = '1;
     for (int i = 0; i < SAMPLE_DEPTH; i++)
       sample_mem[i] = '0;
     for (int i = 0; i < COMMAND_DEPTH; i++)
       command_mem[i] = '0;
     for (int i = 0; i < EXPECT_DEPTH; i++)
       expect_mem[i] = '0;
-    $readmemh({base, ".smp.hex"}, sample_mem);
-    $readmemh({base, ".cmd.hex"}, command_mem);
-    $readmemh({base, ".exp.hex"}, expect_mem);
+    $readmemh({base, ".smp.hex"}, sample_file);
+    $readmemh({base, ".cmd.hex"}, command_file);
+    $readmemh({base, ".exp.hex"}, expect_file);
+    if (!expand_samples() || !expand_commands() || !expand_expected()) begin
+      $display("BENCH FAIL: case %s has no end record or does not fit the bench", test_name);
+      $finish;
+    end
     if (sample_mem[0][95:88] == OP_END && command_mem[0][191:184] == OP_END) begin
       $display("BENCH FAIL: case %s is empty", test_name);
       $finish;
@@ -1228,6 +1438,7 @@ module vieste_bf_tb;
     #(2.0 * RESET_NS);
     core_rst_n        = 1'b1;
     cfg_rst_n         = 1'b1;
+    reset_offer       = 1'b0;
     core_release_time = $realtime;
     cfg_release_time  = $realtime;
     repeat (4)
@@ -1253,10 +1464,13 @@ module vieste_bf_tb;
       else if (window_end_cycle - window_start_cycle > 16 * (window_end_count - window_start_count))
         fail($sformatf("one subcarrier in %0.2f cycles at full rate, 16 required",
                        real'(window_end_cycle - window_start_cycle) / real'(window_end_count - window_start_count)));
-      if (latency_count == 0 || latency_max > 44)
-        fail($sformatf("latency %0d cycles over %0d subcarriers, at most 44 allowed", latency_max, latency_count));
+      if (latency_count == 0 || latency_max > LATENCY_LIMIT)
+        fail($sformatf("latency %0d cycles over %0d subcarriers, at most %0d allowed",
+                       latency_max, latency_count, LATENCY_LIMIT));
     end
     $display("%s: %0d beam beats checked in %0d cycles", test_name, beats_checked, cycle);
+    $display("latency at most %0d cycles over %0d subcarriers, %0d core_clk edges in core reset, %0d resets with a handshake",
+             latency_max, latency_count, reset_edges, reset_violations);
     if (errors > 0)
       $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
     else
