@@ -50,11 +50,11 @@ R7   Ends take three accesses and shifts   high      APPLY copies the whole shad
      four. A start of symbol between them            the next start of symbol, with a      start of symbol between
      runs a symbol with mixed or                     pending bit. AT_SWAP waits for the    accesses)
      non-increasing ends.                            next half swap instead.
-R8   END_2 = 100 and END_3 = 101. Subband  medium    A close less than four subcarriers    bench run test=subbands
-     3's close reloads the held sums                 after the last kept close is          (one- and two-subcarrier
-     during subband 2's collection, and              discarded. Sums are cleared, held     subbands)
-     tiles 4 to 7 return subband 3's                 values kept and DISCARD set.
-     sums.
+R8   END_2 = 100 and END_3 = 101. Subband  medium    Closes are issued at least 64 cycles  bench runs
+     3's close reloads the held sums                 apart. The feeder keeps smp_tready    test=subbands,
+     during subband 2's collection, and              at 0 before beat 0 of a closing       test=selection (END 8 to
+     tiles 4 to 7 return subband 3's                 subcarrier until the spacing is met,  15, one-subcarrier
+     sums.                                           and every close updates the history.  subbands)
 R9   A core reset clears read data before  medium    The held address, data and read data  bench runs
      the cfg side captures it, and                   have no reset. Only the request and   test=core_reset,
      ctl_ack completes with zero data. A             acknowledge levels reset, and each    test=cfg_reset,
@@ -91,15 +91,15 @@ S2   A core reset during a load lets the   high      After a core reset no set i
                                                      restarts its set (Vieste-BF
                                                      interface datasheet, sections 4 and
                                                      7.3).
-S3   Single subband, back-to-back          medium    Fixed in part. The feeder holds a     bench run test=subbands
-     symbols. Whether a new selection                subband's first subcarrier until its
-     reaches the next symbol depends on              update is complete. Where a start of
-     stalls.                                         symbol closes the subband it opens,
-                                                     the selection applies one symbol
-                                                     later, by subcarrier order
-                                                     (Vieste-BF interface datasheet,
-                                                     section 5.4). This stays a stated
-                                                     deviation.
+S3   Single subband, back-to-back          medium    A start of symbol waits at the port   bench runs
+     symbols. Whether a new selection                until the open subband is closed by   test=selection (one
+     reaches the next symbol depends on              a flush pass and every update is in   subband, back to back
+     stalls.                                         the selection table, so a new         and with idle gaps),
+                                                     selection applies from the next       test=workload (END 38
+                                                     symbol in every layout and no         and END 1 layouts)
+                                                     subcarrier waits after its beat 0 is
+                                                     accepted (Vieste-BF interface
+                                                     datasheet, section 5.4).
 ===  ====================================  ========  ====================================  ========================
 
 The first review also found that the history register file (33.6 um tall)

@@ -83,7 +83,11 @@ Both are asynchronous to each other. The chip must treat every port as
 timed against its own clock at the macro's boundary, with the budgets of the
 Vieste-BF specification, section 5.1, counted from the mean clock arrival at
 the macro's port registers. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous
-and must be held for at least 40 ns and 4 ``cfg_clk`` cycles.
+and must be held for at least 40 ns and 4 ``cfg_clk`` cycles. ``core_rst_n``
+also gates ``smp_tready``, ``wt_ready`` and ``bm_tvalid`` at the ports, so the
+three fall with the pin and no transfer is taken at an edge at which it is
+low. The Liberty models carry this as a combinational arc from ``core_rst_n``
+to each of the three ports.
 
 5 Test
 ======
@@ -112,6 +116,14 @@ sign-off reads: GDS, abstract LEF, Liberty models at SS, TT and FF, the
 netlist, the SPEF and the constraints of both modes. Each Liberty model is
 written in a session of its own corner, from the functional constraints
 without a driving cell on the ports.
+
+The constraints of each mode are written by OpenSTA from a timing session of
+that mode on the final layout, with its parasitics at SS, TT and FF. Every
+port budget is then a plain delay against a named register clock pin, and
+the file sources nothing. Each file is read back alone by OpenSTA on the
+hand-off netlist, and must give the same slack at every endpoint within 1 ps.
+The budgets apply when the netlist is timed with propagated clocks, and the
+Liberty models carry them in their arcs.
 
 A Liberty model gives each arc one delay at its corner, so it cannot tell
 a macro's early path from its late one. The following table compares the

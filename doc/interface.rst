@@ -157,12 +157,13 @@ where >>> is an arithmetic shift right and saturate16 limits to -32,768 and
 The energy of a beam is I^2 + Q^2 of its rounded parts, 32 bits unsigned.
 For each subband, each beam's energies over the subband's subcarriers are
 summed exactly (43 bits). At the close of the subband (section 5.2), the
-subband value S = min(sum >> 8, 2^32 - 1) updates the beam's history
+subband value S = sum >> 8 updates the beam's history
 
-   E' = E - (E >> 3) + (S >> 3)
+   E' = min(E - (E >> 3) + (S >> 3), 2^32 - 1)
 
-all unsigned with truncating shifts. E is 32 bits. The first update of a
-subband after a core reset starts from E = 0.
+all unsigned with truncating shifts. S >> 3 is below 2^32 and is used
+exactly. E is 32 bits, and only E' is limited. The first update of a subband
+after a core reset starts from E = 0.
 
 4 Weight load and half swap
 ===========================
@@ -222,14 +223,14 @@ formed with subband 7's weights and selection, and its energy is not summed.
 The subband that holds the most recent in-band subcarrier is open. It closes
 at the first later subcarrier that is not in the same subband of the same
 symbol: a subcarrier of a later subband, a tail subcarrier, or a start of
-symbol. The subband's sums then update the history (section 3.2) and the
-sorter ranks its 32 beams.
+symbol. Every close updates the history of the subband's 32 beams (section
+3.2), and the sorter ranks them.
 
-A close that comes less than four subcarriers after the previous kept close
-(counted in accepted subcarriers, across symbol boundaries) is a discard
-close. The subband's sums are dropped, its history and selection are left as
-they are, and the sticky status bit DISCARD is set. The first close after a
-core reset is always kept.
+Closes are issued at least 64 cycles apart, because the held sums of one
+close are collected from the tiles over that time. Before it accepts beat 0
+of a subcarrier that closes a subband, the block keeps ``smp_tready`` at 0
+until that spacing is met (section 7.2). This slows the input only in layouts
+with subbands of fewer than four subcarriers.
 
 5.3 Ranking
 -----------
@@ -245,14 +246,17 @@ Within a symbol, the selection used by a subband is taken once, at the first
 subcarrier of the symbol that uses that subband's selection (its own first
 subcarrier, or the first tail subcarrier for subband 7 when subband 7 is
 empty), and is kept to the end of the symbol. The selection taken is the one
-produced by the subband's most recent kept close, with one exception. When
-the close is carried by the very subcarrier that takes the selection, which
-happens only when a start of symbol closes the subband that the new symbol
-starts with, the selection taken is the one before it, and the new one
-applies from the following symbol. To meet this rule, the block holds the
-first subcarrier of a subband until that subband's update is complete. After
-a core reset, each subband's selection is beams 0 to 7 in rank order until
-its first kept close.
+produced by the subband's most recent close, so a new selection applies from
+the next symbol in every layout. After a core reset, each subband's selection
+is beams 0 to 7 in rank order until its first close.
+
+Only a start of symbol waits for an update. With its beat 0 at the port, the
+block first closes the open subband, and ``smp_tready`` stays 0 until every
+update is written to the selection table, about 60 cycles after the last
+close. A later subcarrier of the symbol cannot meet a pending update of its
+own subband, because that subband closes only after it. No subcarrier waits
+once its beat 0 is accepted, so the latency limit of section 7.2 holds for
+every subcarrier.
 
 6 Registers
 ===========
@@ -287,7 +291,7 @@ pending. A new request while one is pending replaces the mode of the pending
 one. A write with bit 0 clear has no effect.
 
 The status bits are listed in the following table. Sticky bits are cleared
-by writing 1 to them.
+by writing 1 to them, and bits not listed read 0.
 
 ===== ================ ======= ==============================================
 Bit   Name             Kind    Set when
@@ -295,7 +299,6 @@ Bit   Name             Kind    Set when
 0     TLAST_MISSING    sticky  beat 11 arrives without ``smp_tlast``
 1     TLAST_EARLY      sticky  ``smp_tlast`` arrives before beat 11
 2     SOS_MISPLACED    sticky  ``smp_tuser`` arrives on a beat other than 0
-3     DISCARD          sticky  a discard close takes place
 4     WT_SHORT         sticky  a commit word ends a set of under 1,024 words
 8     APPLY_PENDING    live    a copy of the shadow set is pending
 9     SWAP_PENDING     live    a committed set waits for its swap
@@ -344,9 +347,15 @@ the block stops issuing subcarriers once its output buffer has no room for
 one more, and ``smp_tready`` falls. No beat is lost on either stream.
 
 The latency from the cycle in which beat 0 of a subcarrier is accepted to the
-cycle in which the first beat of its beams is valid is at most 44 cycles when
-``bm_tready`` stays 1, samples arrive at full rate and no weight write takes
-a cycle.
+cycle in which the first beat of its beams is valid is at most 44 cycles for
+every subcarrier while ``bm_tready`` stays 1, with or without weight writes.
+
+The block waits only before it accepts a beat 0. ``smp_tready`` rises for a
+beat 0 once that beat is seen at the port and slot 12 of the previous
+subcarrier has been issued, so a beat 0 that was not waiting is accepted one
+cycle after it arrives. A start of symbol also waits for the selection
+updates (section 5.4), and a subcarrier that closes a subband for the
+spacing of closes (section 5.2).
 
 7.3 Resets
 ----------
@@ -356,12 +365,12 @@ synchronously inside the block. ``core_rst_n`` must stay low for at least 40
 ns, which covers 4 ``cfg_clk`` cycles and 40 ``core_clk`` cycles.
 ``cfg_rst_n`` must stay low for at least 4 ``cfg_clk`` cycles.
 
-A core reset alone has these outcomes. Both edges of ``core_rst_n`` pass the
-two-flop reset synchronizer and one fanout register, so ``smp_tready``,
-``wt_ready`` and ``bm_tvalid`` fall by the fourth ``core_clk`` edge after
-``core_rst_n`` falls. A beat or word taken in those cycles is discarded by the
-reset. From then until the release has passed the synchronizer the three
-outputs stay 0, and a register access that is pending is not acknowledged. An
+A core reset alone has these outcomes. ``core_rst_n`` gates ``smp_tready``,
+``wt_ready`` and ``bm_tvalid`` directly, so the three outputs are 0 at every
+``core_clk`` edge at which ``core_rst_n`` is 0, and no transfer takes place
+there. Both edges of the pin also pass the two-flop reset synchronizer and
+one fanout register. Until the release has passed them the three outputs
+stay 0, and a register access that is pending is not acknowledged. An
 access that ``ctl_ack`` has acknowledged keeps ``ctl_ack`` at 1 until
 ``ctl_req`` falls, also through a core reset, and is not done again.
 Afterwards the registers hold their reset values, the output buffer is
@@ -396,7 +405,7 @@ status clear and status event        the event wins and the bit stays 1
 selection write and selection read   a read returns the 4 ranks of the word
                                      either all before or all after the write
 selection write and gather take      cannot meet for one subband (section 5.4)
-close and sum collection             discard close (section 5.2)
+close and sum collection             closes keep 64 cycles apart (section 5.2)
 register access and either reset     section 7.3
 ==================================== =========================================
 
@@ -420,7 +429,6 @@ bc_valid       in    1      A slot is present
 bc_slot        in    4      Slot s, antenna group s[3:2], beam s[1:0]
 bc_in_band     in    1      The subcarrier's energy is summed
 bc_close       in    1      The subcarrier closes the open sums
-bc_discard     in    1      The close is a discard close
 bc_data        in    192    Antennas 8g to 8g+7, antenna 8g+i in bits
                             24i+23 to 24i (I low)
 wgt_data       in    128    Weights of the slot's group for the slot's beam
@@ -430,7 +438,7 @@ beam_index     out   2      Beam b of the tile
 beam_data      out   32     I in bits 15:0, Q in bits 31:16
 esum_req       in    1      Request for the held subband values
 esum_valid     out   1      A held value is present
-esum_data      out   32     Held value S of one beam
+esum_data      out   32     Held value S >> 3 of one beam
 ============== ===== ====== ====================================================
 
 The timing of a slot is listed in the following table.
@@ -445,15 +453,15 @@ esum_req at the inputs                    R
 held value of beam b out                  R + 2 + b
 ========================================= ===============================
 
-``bc_in_band``, ``bc_close``, ``bc_discard`` and ``shift`` are taken with
-slot 0 and hold for the subcarrier. ``bc_data`` is taken with the first slot
+``bc_in_band``, ``bc_close`` and ``shift`` are taken with slot 0 and hold for
+the subcarrier. ``bc_data`` is taken with the first slot
 of each group (s[1:0] = 0) and ignored on the group's other slots, although
 the top repeats the group there. A subcarrier's slots come in order 0 to
 15 with gaps where ``bc_valid`` is 0. Beam b accumulates over slots b, 4+b,
 8+b and 12+b. When slot 12+b of a subcarrier with ``bc_close`` 1 reaches the
-energy stage, the held value of beam b becomes min(sum >> 8, 2^32 - 1) of the
-open sum, unless ``bc_discard`` is 1, and the sum restarts from the
-subcarrier's own energy, or from 0 when ``bc_in_band`` is 0. Without a close
+energy stage, the held value of beam b becomes sum >> 11 of the open sum, and
+the sum restarts from the subcarrier's own energy, or from 0 when
+``bc_in_band`` is 0. Without a close
 the energy is added when ``bc_in_band`` is 1. A new ``esum_req`` comes no
 sooner than 4 cycles after the previous one. After a reset the sums, the held
 values and both valid outputs are 0. A reset of the tile lasts at least two

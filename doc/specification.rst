@@ -100,8 +100,11 @@ fit the 256-word SRAM.
 
 One 768-bit buffer is enough because of the admission rule. Beat 0 of
 subcarrier n+1 is accepted from the cycle in which slot 12 of subcarrier n is
-issued, and not earlier. The following table shows the result at full input
-rate, with beat 0 of n accepted in cycle 0.
+issued, and not earlier. ``smp_tready`` is a register, and it rises for a beat
+0 only once that beat is seen at the port, so that the feeder can make a
+subcarrier wait before its beat 0 is accepted (section 7.3). At full input
+rate beat 0 of n+1 is already waiting when slot 12 of n is issued. The
+following table shows the result, with beat 0 of n accepted in cycle 0.
 
 ===== ===========================================================
 Cycle Event
@@ -216,12 +219,14 @@ gives 2^14 and does not saturate. At smaller shifts large sums saturate.
 The energy I^2 + Q^2 of a rounded beam is largest when both parts are -32,768,
 which gives 2^31 and fits 32 bits unsigned. A subband holds at most 4,095
 subcarriers, because the ends are 12-bit indices. Its energy sum is at most
-4,095 x 2^31, below 2^43, and the subband sum takes 43 bits. Shifted right by 8
-it can reach about 2^35, and S is saturated to 2^32 - 1.
+4,095 x 2^31, below 2^43, and the subband sum takes 43 bits. S >> 3 is the sum
+shifted right by 11, below 2^32, so each tile holds exactly that value (sum
+bits 42 to 11) in its 32-bit held register.
 
-The history update E' = E - (E >> 3) + (S >> 3) stays within 32 bits. The term
-E - (E >> 3) grows with E. At E = 2^32 - 1 it equals 2^32 - 2^29, and S >> 3 is
-at most 2^29 - 1, which bounds E' by 2^32 - 1.
+The term E - (E >> 3) is at most 2^32 - 2^29, and with S >> 3 up to 2^32 - 1
+the sum can reach 2^33. The history limits E' to 2^32 - 1. The limit acts only
+when a subband's energy is near the largest possible for a long run of
+symbols, and beams at the limit then tie, the lower index winning.
 
 4 Tile pipeline and latency
 ===========================
@@ -246,7 +251,7 @@ ACC   Lane tree finished and added to the beam's accumulator;      first
 RND   Rest of the prefix adder, shift and saturation into the      0.81 ns
       beam output register
 SQR   I^2 and Q^2 in carry-save form, their sum compressed         0.73 ns
-NRG   Addition to the subband sum, or the saturated S written to   0.67 ns
+NRG   Addition to the subband sum, or S >> 3 written to            0.67 ns
       the held register at a close
 ===== ============================================================ =============
 
@@ -305,20 +310,17 @@ Output register, first beat valid          27
 
 The register sequence gives 27 cycles. The gather registers the tile beam
 ports once, so that the selection taken for a subcarrier is ready for its
-first beam. The workload run reports a worst case of 28 cycles over its
-subcarriers, one more than this sequence, and a free cycle left for a weight
-write adds one more to a subcarrier (section 8). The cause of the extra cycle
-in the workload run has not been traced. The design target is 36 and the limit 44. The
-spare cycles pay for repeater stages on the broadcast or the beam return, an
-extra arithmetic stage and pipelined selects in the gather. The final figure
-will be measured by the target script (section 10).
+first beam. A weight write that takes a cycle at a subcarrier boundary adds
+one cycle to that subcarrier (section 6.2). The design target is 36 and the
+limit 44, for every subcarrier while ``bm_tready`` is 1. The spare cycles pay
+for repeater stages on the broadcast or the beam return, an extra arithmetic
+stage and pipelined selects in the gather.
 
-A weight write that takes a cycle at a subcarrier boundary adds one cycle to
-that subcarrier. A subcarrier that the feeder holds for a pending selection
-update (section 7.3) is delayed by the rest of that update, up to about 40
-cycles. This happens only in subband layouts in which a subband closes less
-than about 60 cycles before the subband's next first subcarrier. The latency
-limit is defined without these two cases.
+No subcarrier waits inside the block once its beat 0 is accepted. The waits
+for a selection update and for the spacing of closes (sections 7.3 and 7.4)
+come before the acceptance, with ``smp_tready`` at 0, and cost input rate in
+the layouts that need them, never latency. The measured figure is given by
+the target script (section 10).
 
 5 Clocks, resets and modes
 ==========================
@@ -352,10 +354,14 @@ their domain by ``vbf_reset_sync``, which passes both edges through two flops.
 The core reset reaches the tiles through a registered fanout tree, and each
 tile registers its ``core_rst_n`` port like any other input. The port registers
 of the top (``smp_tready``, ``wt_ready``, ``bm_tvalid``) are reset through the
-synchronizer and one fanout register, and fall by the fourth ``core_clk`` edge
-after ``core_rst_n`` falls. A beat or word accepted in those cycles is cleared
-by the reset as if it had not arrived. The outcome of each reset alone is given
-in the Vieste-BF interface datasheet, section 7.3.
+synchronizer and one fanout register, which takes effect at the fourth
+``core_clk`` edge after ``core_rst_n`` falls. The pin itself therefore gates the
+three outputs with an AND gate at each port, so that no transfer takes place
+at an edge at which the pin is low. A beat or word that the units see in those
+edges is cleared by the reset that follows. The path from the pin to the three
+ports is bounded to the core period less each port's output budget. The
+outcome of each reset alone is given in the Vieste-BF interface datasheet,
+section 7.3.
 
 The minimum lengths there (40 ns for ``core_rst_n``, 4 ``cfg_clk`` cycles for
 ``cfg_rst_n``) are derived in the following table.
@@ -495,14 +501,14 @@ therefore estimates.
 The energy history is a fakeregfile_128x64 with both ports on ``core_clk``. A
 word holds the history E of two beams of one subband at address {subband, beam
 / 2}. Eight first-update flags, one for each subband, are cleared by a core
-reset and make the history read as zero until the subband's first kept close.
+reset and make the history read as zero until the subband's first close.
 
-At a kept close each tile writes S of its four beams to its held registers. The
+At a close each tile writes S >> 3 of its four beams to its held registers. The
 history block then requests the held values one tile after another, one value a
 cycle, reads each word once, writes E' for both beams and hands E' to the
 sorter one beam a cycle in beam order. The planned timing at full rate is
 listed in the following table, with beat 0 of the closing subcarrier accepted
-in cycle 0.
+in cycle 0 (a flush, section 7.3, issues its slot 0 in cycle 4 alike).
 
 ============================================================ =========
 Event                                                        Cycle
@@ -534,30 +540,47 @@ from the next symbol. Without this rule a selection written about 60 cycles
 after a close could change the beams in the middle of a symbol (for example on
 the tail after ``END_7``).
 
-The feeder holds slot 0 of the first subcarrier of a subband until that
-subband's update is complete. The outcome then follows from the order of
-subcarriers and not from stalls. One case remains in which the new selection
-applies one symbol later. When a start of symbol closes the subband that the
-new symbol starts with, the closing subcarrier is itself the one that takes the
-selection, and it takes the previous one. With a single subband (``END_0`` at
-or above the symbol length and the other subbands empty), the energies of
-symbol m therefore select the beams of symbol m+2. This case is a deviation
-from a selection applying from the next symbol, and it is stated in the
-Vieste-BF interface datasheet, section 5.4.
+A subband's update must therefore be in the table before the subband's next
+first subcarrier enters the gather. Within a symbol a subband closes only
+after its own subcarriers, so the only subcarrier that can meet a pending
+update of its own subband is the first subcarrier of a symbol. This happens
+whenever a symbol ends less than about 60 cycles after a close of the subband
+that the next symbol starts with: with a single subband, where the start of
+symbol itself closes it, or with a subband followed only by a few tail
+subcarriers.
 
-7.4 Discard close
------------------
+The feeder meets this before the start of symbol is accepted. With beat 0 of
+a start of symbol waiting at the port and a subband open, it issues a flush:
+a pass of the 16 slots with ``bc_close`` 1 and ``bc_in_band`` 0, which closes
+the open subband in the tiles like a tail subcarrier. The flush takes no
+credit, and the gather skips its four beams. ``smp_tready`` then stays 0 until
+no update is pending, and the start of symbol is accepted after that. Its
+latency is that of every other subcarrier, and the wait costs input rate
+only. At full input rate the flush and the update add 67 cycles to each
+symbol with a single subband (bench run test=selection, symbols of 24
+subcarriers), and the update adds 35 with END 38 in symbols of 40
+subcarriers (bench run test=workload). At 67 cycles a symbol of 1,596
+subcarriers runs at 62.3 M subcarriers/s in place of 62.5.
 
-A close that comes less than four subcarriers after the previous kept close is
-a discard close. The tiles clear that subband's sums without touching the held
-registers, which may still be under collection, the update is skipped and
-DISCARD is set. A close d subcarriers after a kept close reloads the held
-values in cycles 23+16d to 26+16d of the table in section 7.1. With d = 2 that
-is cycles 55 to 58, inside the collection that ends in cycle 57. At the planned
-timing d = 3 would be enough (reload from cycle 71). The fourth subcarrier
-leaves a margin of 16 cycles for repeater stages on the energy path. An update
-is then complete before the next kept close reloads the held values, and
-neither the history nor the sorter needs a queue.
+7.4 Spacing of closes
+---------------------
+
+Each tile holds one set of held values, which the history block collects over
+32 cycles. A close d cycles after the previous one reloads the held values in
+cycles 23+d to 26+d of the table in section 7.1, and the collection of the
+previous close ends in cycle 57, so closes must be issued at least 35 cycles
+apart. The feeder keeps them 64 cycles apart, which leaves 29 cycles for
+repeater stages on the energy path, and neither the history nor the sorter
+needs a queue.
+
+The feeder finds a closing subcarrier in its lookup stage, where an END equal
+to the next subcarrier index marks a close by that subcarrier. It keeps
+``smp_tready`` at 0 for that subcarrier's beat 0 until the close is at least
+64 cycles after the previous one at its earliest issue, three cycles after
+the acceptance. A flush waits alike. Every close updates the history. The
+spacing slows the input only in layouts with subbands of fewer than four
+subcarriers, and ends that do not increase can mark a close that does not
+take place, which delays that subcarrier's acceptance and nothing else.
 
 8 Floorplan and clocking
 ========================
@@ -574,7 +597,9 @@ the weight SRAM of tile t.
 
 Each SRAM's pin edge faces its tile. The fakeram pins lie on the west edge of
 the macro, and even SRAMs are therefore mirrored (MY). A tile has all its pins
-on its west edge, and odd tiles are mirrored (MY) to face their bay.
+on its west edge, and odd tiles are mirrored (MY) to face their bay. The
+history register file is not mirrored (R0), so that its pins face west into
+the centre bay. Standard-cell rows keep 1.08 um from every tile and macro.
 
 The centre bay (S3 S4) holds the feeder and the clock root below the SRAMs,
 near the sample pins, and the gather, sorter and history above them, near the
@@ -664,9 +689,8 @@ Outputs                          Needed 650 ps before the next clock edge
 8.5 Outline at RTL freeze
 -------------------------
 
-The RTL was frozen at commit 923c9dc, the last change that a report called
-for. The outline of each level is fixed from then on, with the sizes in the
-following table.
+The outline of each level was fixed at RTL freeze (commit 923c9dc), with the
+sizes in the following table, and the RTL repairs of commit 3d5ecf1 keep it.
 
 =============== ===================== ===================== ==================
 Level           Die (um)              Core (um)             Utilization
@@ -852,11 +876,14 @@ sign-off command. Their definitions are listed in the following table.
 Target         Definition
 ============== ==============================================================
 Latency        Cycles from the acceptance of beat 0 of a subcarrier to
-               ``bm_tvalid`` for its first beat, the largest over the
-               workload run at full input rate, with ``bm_tready`` at 1 and
-               without weight writes or held subcarriers (FIGURE
-               latency_cycles). Its limit and design target are given in
-               section 4.3.
+               ``bm_tvalid`` for its first beat. The testbench judges it in
+               every run, over every subcarrier whose beats arrive at full
+               rate and whose beat 0 is accepted at least 200 cycles after
+               ``bm_tready`` was last 0, weight writes included. FIGURE
+               latency_cycles is the largest over the workload run, which
+               loads a weight set during traffic and holds subband layouts
+               in which a start of symbol waits for an update. Its limit
+               and design target are given in section 4.3.
 Stage balance  For each stage of section 4.1, the worst data path ending at
                its registers, from the launch clock pin (clock-to-output
                included) to the data pin, at SS without OCV derate. It must
