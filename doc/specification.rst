@@ -311,8 +311,11 @@ Output register, first beat valid          27
 The register sequence gives 27 cycles. The gather registers the tile beam
 ports once, so that the selection taken for a subcarrier is ready for its
 first beam. A weight write that takes a cycle at a subcarrier boundary adds
-one cycle to that subcarrier (section 6.2). The design target is 36 and the
-limit 44, for every subcarrier while ``bm_tready`` is 1. The spare cycles pay
+one cycle to that subcarrier (section 6.2). The workload run reads 27 cycles
+on every subcarrier that no weight write delays, and 28 on those that one
+delays while a set loads during traffic.
+The design target is 36 and the limit 44, for every subcarrier while
+``bm_tready`` is 1. The spare cycles pay
 for repeater stages on the broadcast or the beam return, an extra arithmetic
 stage and pipelined selects in the gather.
 
