@@ -381,6 +381,7 @@ module vbf_feeder
   logic       close_launch;
   logic [2:0] close_launch_subband;
   logic       flush_request;
+  logic       admit_hold;
 
   assign flush_request        = first_beat & smp_tvalid & smp_tuser & open_valid & !admit_hold;
   assign flush_launch         = flush_request & !seq_busy & (close_age == 6'd63) & !write_gap;
@@ -460,7 +461,6 @@ module vbf_feeder
   // selection table. A subcarrier that closes a subband waits until its
   // launch, three cycles after beat 0 at the earliest, keeps 64 cycles from
   // the previous close. Beats after a core reset are dropped at full rate.
-  logic admit_hold;
   logic admit_hold_next;
   logic next_first;
   logic sos_clear;
