@@ -178,6 +178,17 @@ module vbf_feeder
     end
   end
 
+  // Index of the subcarrier after this one, for the close prediction below.
+  // It has a register of its own, taken from the upper copy, because the
+  // lower copy already drives the increment.
+  logic [11:0] following;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      following <= smp_tuser ? 12'd1 : index_high + 12'd2;
+    end
+  end
+
   // Lookup stage
   logic lookup_valid;
   logic lookup_sos;
@@ -224,16 +235,11 @@ module vbf_feeder
   // unless that one starts a symbol. Ends that do not increase, and the index
   // held at 4,095, can mark a close that does not take place, which only
   // delays that subcarrier's admission.
-  logic [11:0] following_low;
-  logic [11:0] following_high;
-  logic [7:0]  end_next;
-
-  assign following_low  = index_low + 12'd1;
-  assign following_high = index_high + 12'd1;
+  logic [7:0] end_next;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      end_next[k] = ((k < 4) ? following_low : following_high) == active_end[12*k +: 12];
+      end_next[k] = following == active_end[12*k +: 12];
     end
   end
 
@@ -263,8 +269,12 @@ module vbf_feeder
       band_half     <= active_half;
       band_subband  <= subband;
       band_tail     <= tail;
-      band_end_next <= |end_next;
     end
+  end
+
+  // Read only in the band stage, so it needs no enable
+  always_ff @(posedge clk) begin
+    band_end_next <= |end_next;
   end
 
   // ==========================================================================

@@ -27,7 +27,7 @@ module vbf_sorter (
   logic        in_valid;
   logic        in_last;
   logic [4:0]  in_beam;
-  logic [31:0] in_value [3];
+  logic [31:0] in_value [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -45,9 +45,9 @@ module vbf_sorter (
     wr_subband <= e_subband;
   end
 
-  // One copy of the value for every three entries, so that no flop drives
-  // more than three comparators and three entry inputs.
-  for (genvar c = 0; c < 3; c++) begin : g_value
+  // One copy of the value for every two entries, so that no flop drives
+  // more than two comparators and two entry inputs.
+  for (genvar c = 0; c < 4; c++) begin : g_value
     vbf_copy_reg #(.Width(32)) u_value (
       .clk   (clk),
       .d     (e_value),
@@ -71,7 +71,7 @@ module vbf_sorter (
   for (genvar i = 0; i < 8; i++) begin : g_compare
     vbf_sorter_less u_less (
       .entry (entry_value[i]),
-      .value (in_value[i / 3]),
+      .value (in_value[i / 2]),
       .less  (smaller[i])
     );
   end
@@ -105,7 +105,7 @@ module vbf_sorter (
     end
     for (int i = 1; i < 8; i++) begin
       if (below[i] && !below[i-1]) begin
-        entry_value[i] <= in_value[i / 3];
+        entry_value[i] <= in_value[i / 2];
         entry_beam[i]  <= in_beam;
       end else if (below[i]) begin
         entry_value[i] <= entry_value[i-1];
