@@ -179,13 +179,13 @@ module vbf_feeder
   end
 
   // Index of the subcarrier after this one, for the close prediction below.
-  // It has a register of its own, taken from the upper copy, because the
-  // lower copy already drives the increment.
+  // It counts on its own, because the index copies would otherwise drive
+  // over 16 inputs, and it wraps where the index holds at 4,095.
   logic [11:0] following;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      following <= smp_tuser ? 12'd1 : index_high + 12'd2;
+      following <= smp_tuser ? 12'd1 : following + 12'd1;
     end
   end
 
