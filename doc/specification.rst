@@ -698,19 +698,19 @@ sizes in the following table, and the RTL repairs of commit 3d5ecf1 keep it.
 =============== ===================== ===================== ==================
 Level           Die (um)              Core (um)             Utilization
 =============== ===================== ===================== ==================
-``vbf_tile``    41.742 x 120.960      0.540 in from each    60.0% at floorplan
+``vbf_tile``    41.742 x 120.960      0.540 in from each    59.9% at floorplan
                                       edge
-``vieste_bf``   530.496 x 127.440     2.160 to 528.336,     31.1% at floorplan
+``vieste_bf``   530.496 x 127.440     2.160 to 528.336,     31.8% at floorplan
                                       2.160 to 123.120
 =============== ===================== ===================== ==================
 
 The utilizations are those of section 10, from the target script on the
-layouts of the sign-off run at commit b90559e. The tile's width follows from
+layouts of the sign-off run at commit 855c995. The tile's width follows from
 its synthesized cell area at 60%, which the frozen RTL keeps at 41.742 um.
 The top's length is set by the eight tiles and the eight SRAM bays, and its
 height by the tile. Its placeable area of about 8,600 um2 lies in the strips
 above and below the 84 um SRAMs and in the west and centre columns, and its
-synthesized cells fill it to 31.1%, against the planned 52%.
+synthesized cells fill it to 31.8%, against the planned 52%.
 
 About 70% of the top's placed cell area stands in the centre bay, between
 the tile pairs T2 T3 and T4 T5, while the strips of the other bays, which the

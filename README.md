@@ -16,72 +16,54 @@ gather and the register port.
 
 ![Routed tile](runs/vbf_tile_route.png)
 
-The picture is the routed tile from run tile_route (runs/README.rst), M4 in
-green and M5 in red, with its pins on the west edge. The routed top after its
-ECO (run top_make_flathold, `make top-image TOP_STAGE=6_final
-TOP_REPORT_VARIANT=eco`), with its registers coloured by unit and other
-cells in grey, is in `runs/vieste_bf_route.png`.
+The picture is the routed tile of run tile_repair (runs/README.rst, section
+2.31), from `make signoff` at 855c995, M4 in green and M5 in red, with its
+pins on the west edge. `runs/vieste_bf_route.png` is the routed top of run
+top_make_flathold at b90559e, before the RTL repairs.
 
 ## Status
 
-`make signoff` rebuilt both levels through the top's ECO and gave
-**SIGNOFF PASS at both levels** in one run at b90559e, with --record (run
-top_make_flathold, runs/README.rst section 2.29, figures in
-runs/signoff.csv). The run started from the stages of an earlier
-`make signoff` on a clean checkout of 320d5c4 and redid the ECO's recovery
-step and everything after it, the only stage whose inputs had changed. The
-tile gave 25 passed checks, the top 28: DRC, LVS, routing, equivalence, the
-RTL match, the bench, coverage and mutants, crossings, gate-level
-simulation, setup and hold in every mode and corner (+5.5 ps setup at SS;
-hold +11.8 ps at SS, +8.7 ps at TT, +4.0 ps at FF), slew and capacitance,
-the clock checks, power (105.5 mW at TT) and IR drop (1.90% against the
-top's 2.5%). Commits after b90559e change comments, documents and the
-targets script only, but one of them is a comment in the recovery step's
-script, so `make signoff` at the current commit redoes that step. The RTL,
-the reference model and the testbench are complete and pass, and the RTL
-is frozen at commit 923c9dc (specification, section 8.5).
+The RTL was repaired at 3d5ecf1, with follow-ups that change no function
+(131eaf6, 855c995, 4b434ac). A new selection now applies from the next
+symbol in every subband layout, every close updates the history (there are
+no discard closes), the subband value enters the history as S >> 3 exactly
+with E' limited to 2^32 - 1, and `core_rst_n` gates `smp_tready`,
+`wt_ready` and `bm_tvalid` at the ports. A subcarrier waits, where it must,
+before its beat 0 is accepted and never after, so the latency limit holds
+for every subcarrier (Vieste-BF interface datasheet, sections 5.2, 5.4 and
+7.2). The testbench, now of eleven runs, tests each repair, every run
+passes, and each new test was seen to fail on the RTL before the repairs
+(runs/README.rst, section 2.31). The hand-off now writes each level's
+constraints from a timing run of each mode, and they read alone in
+OpenSTA. CI also checks the top's floorplan, which found `smp_tuser` off
+the south edge in the earlier layouts; the pin script now places it there.
 
-The project's own scripts ran in the same `make signoff`. Flat timing
-across both levels passes: +25.0 ps setup at SS and +4.0 ps hold at FF,
-with no pin over its slew limit. The targets script then met 21 targets and
-missed 2 utilization targets, judged on the placed top and the routed tile.
-The script now judges utilization where the specification defines it, on
-the synthesized cells at the floorplan, and run again on the same layouts
-it meets 17 targets and misses 1: the top's 31.1% against 52 +- 3
-(the tile reads 60.0%). That miss stands in signoff/pending, so **the
-design is not yet signed off in full**. Trial floorplans with a narrower
-centre column reached only 39% to 40% and lost 110 to 357 ps of placed
-setup slack (runs/README.rst, section 2.30).
-The run's scan shift simulation and four-state simulation passed too:
-every chain of both levels shifts with no mismatch (the tile's 4, and the
-top's 37 with the tile's netlist in every tile), and no control output is
-unknown after reset. The run took 4 h 9 min on 12 threads, and its summary
-reads pass for every step but the targets.
+**The repaired design is not signed off.** `make signoff` at 855c995
+rebuilt the tile and the top through routing on an empty build folder. The
+tile's layout (run tile_repair) passes every sign-off check but `record`,
+whose bench cycle count the new bench moves: setup +94.9 ps at SS, hold
++9.9 ps at FF, IR drop 0.125%, 6.35 mW. The top's routed base (run
+top_repair_base) routed with no overflow and no violation, and before its
+ECO it missed hold at FF by up to 13.9 ps on 29 endpoints, slew on 19 pins
+and clock pin slew at TT on 20 pins, which are the misses that the ECO
+rounds of `make top-eco` repair. The target script on those layouts missed
+the placed top's fanout by one (17 inputs on two index flops of the
+feeder), and 4b434ac removes that load, so the top is being laid out again
+from synthesis by `make signoff` at 4b434ac with `--record`. The tile's
+RTL did not change, so its layout stands. The top's ECO rounds, views,
+sign-off of both levels and the project's own checks of that run had not
+finished when this commit was made.
 
-The top level is built with scan, its designed clock tree and the tile's
-routed views, and repaired by `make top-eco`: three scripted ECO rounds,
-each followed by threshold-voltage swaps and planned on the sign-off
-command's own extraction, and a recovery step (runs/README.rst, sections
-2.17 to 2.29). The recovery step takes hold buffers off late paths,
-buffers input ports with slow nets, and buffers the top's endpoints behind
-tile outputs that flat timing at FF puts under 10 ps of hold, because the
-tile's Liberty model gives each output one delay, 5.1 ps above its early
-path at FF. Earlier layouts built by the flow of f43a6b3 (run top_replay)
-and by hand (run top_eco6) also gave SIGNOFF PASS stage by stage.
+The figures of the layouts of `make signoff` at b90559e, which gave SIGNOFF
+PASS at both levels, describe the RTL before the repairs and are kept in
+runs/README.rst (sections 2.29 and 2.30). The targets table gives them only
+where no run of the repaired RTL has measured the figure yet, and says so.
 
-Open items remain in signoff/pending, under keys that the sign-off command
-does not judge: the tiles' clock pins read 20 to 43 ps of slew at SS on the
-top's layout, up to 3 ps over the 40 ps for which the tile's views are
-written; a subband's selection closed by the symbol that opens it applies
-one symbol late; the top's utilization at the floorplan is under its
-target; the top's global routing hands 6 gcells over by
-one track to detailed routing, which ends clean; and the hold buffers of
-both levels' clock tree stages (2,537 in each tile, 3,314 at the top), most
-of them on scan shift paths between leaves of the tree, which restitching
-the chains leaf by leaf would cut by about 1,000 a tile and 1,300 at the top
-(runs/README.rst, section 2.25). The top's setup margin is thin (+5.5 ps
-at SS on `wt_valid` into `word_count[8]`), because the second ECO round's
-hold repair timed its buffers before they were placed and routed.
+Open items stand in signoff/pending: the top's utilization at the
+floorplan (31.8% against 52 +- 3), the hold buffers of both levels' clock
+tree stages, the top's global routing, and the tiles' clock pin slew
+against the views. The rows other than utilization still give the figures
+of the layouts before the repairs.
 
 ## Targets
 
@@ -90,43 +72,36 @@ results. Figures come from the runs named, at the commit named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | signoff bench, rtl_freeze_mut, 923c9dc |
-| Latency | at most 44 cycles (target 36) | 28 cycles | signoff bench, rtl_freeze_mut, 923c9dc |
-| Bench, ten runs | BENCH PASS | all pass | signoff bench, rtl_freeze_mut, 923c9dc |
-| Coverage | 90% lines and branches | 99.9% lines, 99.6% branches | signoff coverage, rtl_freeze_mut, 923c9dc |
-| Mutants, top | 26 of 30, 14 of 20 | 100% and 100% of control mutants | signoff mutants, rtl_freeze_mut, 923c9dc |
-| Mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the tile bench | signoff mutants, 2da8ab3 |
-| Tile cells | estimate 27,000 | 20,424 placed | tile_place_final, a64b53f |
-| Top cells (own) | estimate 17,000 | 19,172 placed with scan | targets.py on the placed top, 923c9dc |
-| Tile setup at placement | at least -50 ps | +159 ps | tile_place_final, a64b53f |
-| Tile setup and hold, routed | at least 0 | +106.2 ps SS, +10.8 ps FF | signoff tile_pin, tile flow of d11e03b |
-| Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.119%; 6.30 mW at TT | signoff tile_pin, tile flow of d11e03b |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed | make signoff at b90559e (the layout of tile_pin, tile flow of d11e03b); the tile inside top_replay: vbf_tile, 0eb5fd6 |
-| Top setup at placement | at least -50 ps | +13.2 ps with scan (ideal clocks) | top_place, 923c9dc |
-| Top clock tree | setup and hold met; R12 hold buffers on SRAM inputs | -4.2 ps SS, +2.2 ps FF (flow estimate), 3,193 hold buffers, none on an SRAM input | top_cts2, 188879b |
-| Stage balance, tile (placed) | 650 to 950 ps per stage | MUL 700, ACC 669, RND 690, SQR 704, NRG 731 ps | targets.py on tile_place_final, a64b53f |
-| Stage balance, tile (routed) | 650 to 950 ps per stage | MUL 713, ACC 683, RND 686, SQR 714, NRG 752 ps with the routed SPEF | targets.py on tile_route, a21e51f |
-| Fanout, synthesized | at most 16 sinks | tile 14; top 15 | targets.py in make ci, 923c9dc |
-| Fanout, placed | at most 16 sinks | tile 15; top 16 | targets.py on the placed levels, 923c9dc |
-| Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 60.0%; top 31.1% (missed, see signoff/pending); reported: tile 62.7% placed, 68.2% routed, top 41.4% placed, 51.0% routed | targets.py of runs section 2.30, on the layouts of make signoff at b90559e |
-| SLVT share | at most 28% | tile 0.4% routed; top 9.2% placed | targets.py on tile_route and the placed top, 923c9dc |
-| Power, whole block | none (for IR plan) | 119.7 mW at TT, estimate on synthesized netlists | make power-estimate, 7ce0263 |
-| Top setup and hold, routed | at least 0 | setup +5.5 ps SS; hold +11.8 ps SS, +8.7 ps TT, +4.0 ps FF | signoff in make signoff, top_make_flathold, b90559e |
-| Top slew, port skew, clock slew | 320 ps; 50 ps; 60 ps | worst slew 300 ps; clock checks pass | signoff in make signoff, top_make_flathold, b90559e |
-| Top IR drop, power | 2.5% per rail; none | 1.90% VDD, 1.90% VSS; 105.5 mW at TT | signoff in make signoff, top_make_flathold, b90559e |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | make signoff, top_make_flathold, b90559e, in the same run as the tile's; earlier top_make_signoff (320d5c4), top_replay (flow of f43a6b3) and top_eco6 (44712a0) |
-| Top DRC, LVS, routing | pass | pass, 0 router violations; top_v5 had 4 markers of M6.W.3 | make signoff, top_make_flathold, b90559e; top_v5_drc, 16bd033 |
-| Top SLVT share, routed | at most 28% | 7.5% | targets.py in make signoff, b90559e |
-| Flat timing, both levels | slack at least 0; slew 320 ps | setup +25.0 ps SS, hold +4.0 ps FF; no pin over the slew limit | make flat-sta in make signoff, top_make_flathold, b90559e |
-| Scan shift simulation | every chain shifts | tile 4 chains; top 37 chains, tile chains included, pass | make scan-sim on the layout of top_make_flathold, b90559e |
+| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | signoff bench in make ci, 855c995 |
+| Latency, every full-rate subcarrier with bm_tready at 1 | at most 44 cycles (target 36) | 28 cycles (27 without a weight write) | signoff bench in make ci, 855c995 |
+| Bench, eleven runs | BENCH PASS | all pass | signoff bench in make ci, 855c995 |
+| Coverage | 90% lines and branches | top 99.9% lines, 99.6% branches; tile 100% and 100% | signoff coverage in make ci, 855c995 |
+| Mutants | 26 of 30, 14 of 20 | top 30 of 30, 20 of 20; tile 30 of 30, 20 of 20 | signoff mutants in make ci, 855c995 |
+| Tile cells | estimate 27,000 | 19,822 synthesized logic cells, 23,636 placed | signoff tile_repair, 855c995 |
+| Tile setup and hold, routed | at least 0 | +94.9 ps SS, +9.9 ps FF | signoff tile_repair, 855c995 |
+| Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.125%; 6.35 mW at TT | signoff tile_repair, 855c995 |
+| Tile sign-off | SIGNOFF PASS | every check passes but record (bench cycles moved by the new bench) | signoff tile_repair, 855c995 |
+| Stage balance, tile | 650 to 950 ps per stage | placed MUL 726, ACC 714, RND 710, SQR 697, NRG 746 ps; routed 738, 721, 709, 693, 753 ps | targets.py on tile_repair, 855c995 |
+| Fanout, synthesized | at most 16 sinks | tile 15; top 16 | targets.py in make ci, 855c995 |
+| Fanout, placed | at most 16 sinks | tile 16; top 17 on two feeder index flops (missed; 4b434ac removes the load, top not yet placed again) | targets.py on tile_repair and top_repair_base, 855c995 |
+| Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.8% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.3% placed, 48.7% routed | targets.py on tile_repair and top_repair_base, 855c995 |
+| SLVT share | at most 28% | tile 0.4% routed; top 8.2% on the routed base | targets.py on tile_repair and top_repair_base, 855c995 |
+| Top setup and hold, routed base | at least 0 | setup +8.4 ps SS; hold -13.9 ps FF on 29 endpoints (repaired by the ECO) | signoff slack, top_repair_base, 855c995 |
+| Top sign-off | SIGNOFF PASS | not yet run on the repaired RTL; SIGNOFF PASS before the repairs | make signoff at b90559e, top_make_flathold |
+| Top IR drop, power | 2.5% per rail; none | 1.90% and 105.5 mW at TT, before the repairs | make signoff at b90559e, top_make_flathold |
+| Flat timing, both levels | slack at least 0; slew 320 ps | setup +25.0 ps SS, hold +4.0 ps FF, before the repairs | make flat-sta at b90559e |
+| Scan shift simulation | every chain shifts | tile 4 and top 37 chains, before the repairs | make scan-sim at b90559e |
+| Top floorplan settings | pin edges, macro order and orientation, channels at most 10 um, keep-outs, layers to M7 | all pass but utilization | floorplan check in make ci, 855c995 |
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-runs the sign-off command's lock, design, bench, mutant and coverage checks on both
-levels, the tile's flow through global placement, the floorplan and scan
-check, the early constraint checks of both levels, the four-state simulation
-and the fanout target on the synthesized netlists.
+runs the sign-off command's lock, design, bench, mutant and coverage checks on
+both levels, the tile's flow through global placement, the tile's floorplan
+and scan check, the early constraint checks of both levels, the top's
+floorplan on the estimated tile views with its check, the four-state
+simulation and the fanout target on the synthesized netlists. It took 15 min
+12 s on 4 threads at 855c995.
 
 Other targets are these.
 
@@ -146,11 +121,12 @@ Other targets are these.
 | `make top-final` | Takes the top through clock tree and routing to GDS |
 | `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each a stage of its own followed by Vt swaps, then a recovery step that also reads flat timing at FF (about 1 h 40 min a round on 13 threads, 2 h 15 min for the recovery on 12) |
 | `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
-| `make handoff` | Collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
+| `make top-check` | Builds the top's floorplan (estimated tile views by default) and checks its settings |
+| `make handoff` | Collects GDS, LEF, Liberty, netlist and SPEF of both levels, and writes their SDC from a timing run of each mode that must read back alone |
 | `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks; `SIGNOFF_FLAGS=--record` records the levels' figures after a change that moves them |
 
 The reference model `model/vbf_model.py` is a bit-exact transaction model of
-the block. `python3 model/gen_cases.py` writes the ten bench cases into
+the block. `python3 model/gen_cases.py` writes the eleven bench cases into
 `tests/cases`, which are committed with it.
 
 ## Tools
