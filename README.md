@@ -49,7 +49,8 @@ and clock pin slew at TT on 20 pins, which are the misses that the ECO
 rounds of `make top-eco` repair. The target script on those layouts missed
 the placed top's fanout by one (17 inputs on two index flops of the
 feeder), and 4b434ac removes that load, so the top is being laid out again
-from synthesis by `make signoff` at 4b434ac with `--record`. The tile's
+from synthesis by `make signoff` at 4b434ac with `--record` (run
+top_repair), whose placed top reads 16. The tile's
 RTL did not change, so its layout stands. The top's ECO rounds, views,
 sign-off of both levels and the project's own checks of that run had not
 finished when this commit was made.
@@ -72,18 +73,18 @@ results. Figures come from the runs named, at the commit named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | signoff bench in make ci, 855c995 |
-| Latency, every full-rate subcarrier with bm_tready at 1 | at most 44 cycles (target 36) | 28 cycles (27 without a weight write) | signoff bench in make ci, 855c995 |
-| Bench, eleven runs | BENCH PASS | all pass | signoff bench in make ci, 855c995 |
-| Coverage | 90% lines and branches | top 99.9% lines, 99.6% branches; tile 100% and 100% | signoff coverage in make ci, 855c995 |
-| Mutants | 26 of 30, 14 of 20 | top 30 of 30, 20 of 20; tile 30 of 30, 20 of 20 | signoff mutants in make ci, 855c995 |
+| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | signoff bench in make ci, c436f75 |
+| Latency, every full-rate subcarrier with bm_tready at 1 | at most 44 cycles (target 36) | 28 cycles (27 without a weight write) | signoff bench in make ci, c436f75 |
+| Bench, eleven runs | BENCH PASS | all pass | signoff bench in make ci, c436f75 |
+| Coverage | 90% lines and branches | top 99.9% lines, 99.6% branches; tile 100% and 100% | signoff coverage in make ci, c436f75 |
+| Mutants | 26 of 30, 14 of 20 | top 30 of 30, 20 of 20; tile 30 of 30, 20 of 20 | signoff mutants in make ci, c436f75 |
 | Tile cells | estimate 27,000 | 19,822 synthesized logic cells, 23,636 placed | signoff tile_repair, 855c995 |
 | Tile setup and hold, routed | at least 0 | +94.9 ps SS, +9.9 ps FF | signoff tile_repair, 855c995 |
 | Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.125%; 6.35 mW at TT | signoff tile_repair, 855c995 |
 | Tile sign-off | SIGNOFF PASS | every check passes but record (bench cycles moved by the new bench) | signoff tile_repair, 855c995 |
 | Stage balance, tile | 650 to 950 ps per stage | placed MUL 726, ACC 714, RND 710, SQR 697, NRG 746 ps; routed 738, 721, 709, 693, 753 ps | targets.py on tile_repair, 855c995 |
-| Fanout, synthesized | at most 16 sinks | tile 15; top 16 | targets.py in make ci, 855c995 |
-| Fanout, placed | at most 16 sinks | tile 16; top 17 on two feeder index flops (missed; 4b434ac removes the load, top not yet placed again) | targets.py on tile_repair and top_repair_base, 855c995 |
+| Fanout, synthesized | at most 16 sinks | tile 15; top 15 | targets.py in make ci, c436f75 |
+| Fanout, placed | at most 16 sinks | tile 16; top 16 (17 on the top of 855c995) | targets.py on tile_repair, 855c995, and on the placed top of top_repair, 4b434ac |
 | Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.8% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.3% placed, 48.7% routed | targets.py on tile_repair and top_repair_base, 855c995 |
 | SLVT share | at most 28% | tile 0.4% routed; top 8.2% on the routed base | targets.py on tile_repair and top_repair_base, 855c995 |
 | Top setup and hold, routed base | at least 0 | setup +8.4 ps SS; hold -13.9 ps FF on 29 endpoints (repaired by the ECO) | signoff slack, top_repair_base, 855c995 |
@@ -91,7 +92,7 @@ results. Figures come from the runs named, at the commit named.
 | Top IR drop, power | 2.5% per rail; none | 1.90% and 105.5 mW at TT, before the repairs | make signoff at b90559e, top_make_flathold |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +25.0 ps SS, hold +4.0 ps FF, before the repairs | make flat-sta at b90559e |
 | Scan shift simulation | every chain shifts | tile 4 and top 37 chains, before the repairs | make scan-sim at b90559e |
-| Top floorplan settings | pin edges, macro order and orientation, channels at most 10 um, keep-outs, layers to M7 | all pass but utilization | floorplan check in make ci, 855c995 |
+| Top floorplan settings | pin edges, macro order and orientation, channels at most 10 um, keep-outs, layers to M7 | all pass but utilization | floorplan check in make ci, c436f75 |
 
 ## Use
 
@@ -100,8 +101,8 @@ runs the sign-off command's lock, design, bench, mutant and coverage checks on
 both levels, the tile's flow through global placement, the tile's floorplan
 and scan check, the early constraint checks of both levels, the top's
 floorplan on the estimated tile views with its check, the four-state
-simulation and the fanout target on the synthesized netlists. It took 15 min
-12 s on 4 threads at 855c995.
+simulation and the fanout target on the synthesized netlists. It took 17 min
+54 s on 3 threads at c436f75, beside a flow run on 14.
 
 Other targets are these.
 
