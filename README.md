@@ -62,9 +62,12 @@ where no run of the repaired RTL has measured the figure yet, and says so.
 
 Open items stand in signoff/pending: the top's utilization at the
 floorplan (31.8% against 52 +- 3), the hold buffers of both levels' clock
-tree stages, the top's global routing, and the tiles' clock pin slew
-against the views. The rows other than utilization still give the figures
-of the layouts before the repairs.
+tree stages, and the tiles' clock pin slew against the views. The rows
+other than utilization still give the figures of the layouts before the
+repairs. The top's global routing, which earlier layouts left with a few
+gcells over by one track, ended with no overflow on both layouts of the
+repaired RTL (runs top_repair_base and top_repair), and its row is
+removed.
 
 ## Targets
 
