@@ -48,12 +48,17 @@ ECO it missed hold at FF by up to 13.9 ps on 29 endpoints, slew on 19 pins
 and clock pin slew at TT on 20 pins, which are the misses that the ECO
 rounds of `make top-eco` repair. The target script on those layouts missed
 the placed top's fanout by one (17 inputs on two index flops of the
-feeder), and 4b434ac removes that load, so the top is being laid out again
-from synthesis by `make signoff` at 4b434ac with `--record` (run
-top_repair), whose placed top reads 16. The tile's
-RTL did not change, so its layout stands. The top's ECO rounds, views,
-sign-off of both levels and the project's own checks of that run had not
-finished when this commit was made.
+feeder), and 4b434ac removes that load, so the top was laid out again from
+synthesis by `make signoff` at 4b434ac with `--record` (run top_repair).
+The tile's RTL did not change, so its layout stands. The new top places
+with a fanout of 16 at most and routes with no overflow and no violation.
+Before its ECO it gives setup +6.7 ps at SS and misses hold at FF by up to
+2.5 ps on 21 endpoints, slew on 84 pins (448 ps on scan enable pins of the
+gather) and clock pin slew at TT on 31 pins (82.1 ps), which the ECO rounds
+repair. The scan shift simulation of the tile's 4 chains passes. The ECO's first
+round was in detailed routing when this commit was made, and the later
+rounds, the views, sign-off of both levels and the project's own checks of
+that run had not started.
 
 The figures of the layouts of `make signoff` at b90559e, which gave SIGNOFF
 PASS at both levels, describe the RTL before the repairs and are kept in
@@ -90,11 +95,11 @@ results. Figures come from the runs named, at the commit named.
 | Fanout, placed | at most 16 sinks | tile 16; top 16 (17 on the top of 855c995) | targets.py on tile_repair, 855c995, and on the placed top of top_repair, 4b434ac |
 | Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.8% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.3% placed, 48.7% routed | targets.py on tile_repair and top_repair_base, 855c995 |
 | SLVT share | at most 28% | tile 0.4% routed; top 8.2% on the routed base | targets.py on tile_repair and top_repair_base, 855c995 |
-| Top setup and hold, routed base | at least 0 | setup +8.4 ps SS; hold -13.9 ps FF on 29 endpoints (repaired by the ECO) | signoff slack, top_repair_base, 855c995 |
+| Top setup and hold, routed base | at least 0 | setup +6.7 ps SS; hold -2.5 ps FF on 21 endpoints (the ECO repairs them) | signoff slack, top_repair, 4b434ac |
 | Top sign-off | SIGNOFF PASS | not yet run on the repaired RTL; SIGNOFF PASS before the repairs | make signoff at b90559e, top_make_flathold |
 | Top IR drop, power | 2.5% per rail; none | 1.90% and 105.5 mW at TT, before the repairs | make signoff at b90559e, top_make_flathold |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +25.0 ps SS, hold +4.0 ps FF, before the repairs | make flat-sta at b90559e |
-| Scan shift simulation | every chain shifts | tile 4 and top 37 chains, before the repairs | make scan-sim at b90559e |
+| Scan shift simulation | every chain shifts | tile 4 chains pass on tile_repair; top 37 chains pass before the repairs, not yet run on top_repair | make scan-sim on tile_repair, 855c995; make scan-sim at b90559e |
 | Top floorplan settings | pin edges, macro order and orientation, channels at most 10 um, keep-outs, layers to M7 | all pass but utilization | floorplan check in make ci, c436f75 |
 
 ## Use
