@@ -100,13 +100,14 @@ count equals the length.
 =============== ============== =======================================
 Chains          Clock          Flops in each
 =============== ============== =======================================
-0 to 31         core_clk       562 or 563 (chain c of tile t is 4t+c)
-32 to 35        core_clk       1,355 or 1,356
+0 to 31         core_clk       561 (chain c of tile t is 4t+c)
+32 to 35        core_clk       1,371 or 1,372
 36              cfg_clk        77
 =============== ============== =======================================
 
-The top's chain lengths are from its placed database (run top_place_scan)
-and change with the final routing.
+The chain lengths are those of the scan shift simulation on the routed
+tile of run tile_repair and the routed top of run top_repair before its
+ECO, which adds no scan flop.
 
 6 Views
 =======

@@ -55,7 +55,8 @@ with a fanout of 16 at most and routes with no overflow and no violation.
 Before its ECO it gives setup +6.7 ps at SS and misses hold at FF by up to
 2.5 ps on 21 endpoints, slew on 84 pins (448 ps on scan enable pins of the
 gather) and clock pin slew at TT on 31 pins (82.1 ps), which the ECO rounds
-repair. The scan shift simulation of the tile's 4 chains passes. The ECO's first
+repair. The scan shift simulation passes on every chain of both levels, the
+top's 37 with the tile's netlist in every tile. The ECO's first
 round was in detailed routing when this commit was made, and the later
 rounds, the views, sign-off of both levels and the project's own checks of
 that run had not started.
@@ -99,7 +100,7 @@ results. Figures come from the runs named, at the commit named.
 | Top sign-off | SIGNOFF PASS | not yet run on the repaired RTL; SIGNOFF PASS before the repairs | make signoff at b90559e, top_make_flathold |
 | Top IR drop, power | 2.5% per rail; none | 1.90% and 105.5 mW at TT, before the repairs | make signoff at b90559e, top_make_flathold |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +25.0 ps SS, hold +4.0 ps FF, before the repairs | make flat-sta at b90559e |
-| Scan shift simulation | every chain shifts | tile 4 chains pass on tile_repair; top 37 chains pass before the repairs, not yet run on top_repair | make scan-sim on tile_repair, 855c995; make scan-sim at b90559e |
+| Scan shift simulation | every chain shifts | tile 4 chains of 561; top 37 chains with the tile's netlist in every tile, no mismatch | make scan-sim on tile_repair (855c995) and on the routed base of top_repair (4b434ac) |
 | Top floorplan settings | pin edges, macro order and orientation, channels at most 10 um, keep-outs, layers to M7 | all pass but utilization | floorplan check in make ci, c436f75 |
 
 ## Use
