@@ -35,7 +35,9 @@ for every subcarrier (Vieste-BF interface datasheet, sections 5.2, 5.4 and
 passes, and each new test was seen to fail on the RTL before the repairs
 (runs/README.rst, section 2.31). The hand-off now writes each level's
 constraints from a timing run of each mode, and they read alone in
-OpenSTA. CI also checks the top's floorplan, which found `smp_tuser` off
+OpenSTA (`make handoff-vbf_tile` on run tile_repair: every endpoint's slack
+agrees, 27,385 figures in func and 1,064 in shift; the top's hand-off waits
+for its ECO). CI also checks the top's floorplan, which found `smp_tuser` off
 the south edge in the earlier layouts; the pin script now places it there.
 
 **The repaired design is not signed off.** `make signoff` at 855c995
