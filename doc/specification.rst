@@ -706,7 +706,7 @@ Level           Die (um)              Core (um)             Utilization
 
 The utilizations are those of section 10, from the target script on the
 layouts of the sign-off run at commit 855c995. The tile's width follows from
-its synthesized cell area at 60%, which the frozen RTL keeps at 41.742 um.
+its synthesized cell area at 60%, which the repaired RTL keeps at 41.742 um.
 The top's length is set by the eight tiles and the eight SRAM bays, and its
 height by the tile. Its placeable area of about 8,600 um2 lies in the strips
 above and below the 84 um SRAMs and in the west and centre columns, and its
