@@ -141,7 +141,10 @@ $(TILE_RESULTS)/scan_chains.txt: $(TILE_STAMPS)/final.done $(TILE_FLOW)/chains.t
 # ----------------------------------------------------------------------------
 
 # Repair of the last misses on the routed database, written as the filled
-# database of a flow variant of its own, whose final report and GDS follow
+# database of a flow variant of its own, whose final report and GDS follow.
+# The tile's routed database meets every limit without it, so sign-off, the
+# views and make signoff read the routed database and never run this step;
+# it is kept for a layout that needs it
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/vbf_tile/eco
 
 .PHONY: tile-eco
@@ -434,7 +437,6 @@ signoff:
 	  else record $$name "$$(grep '^SIGNOFF' $(SIGNOFF_OUT)/$$name.log | tail -n 1)"; fi; }; \
 	\
 	if step tile $(SIGNOFF_MAKE) tile-final tile-views; then \
-	  step tile-eco $(SIGNOFF_MAKE) tile-eco || :; \
 	  if step tile-snapshot $(SIGNOFF_MAKE) top-tile-snapshot; then \
 	    step top $(SIGNOFF_MAKE) top-final top-eco top-views || :; \
 	  fi; \

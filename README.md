@@ -121,7 +121,7 @@ Other targets are these.
 |---|---|
 | `make tile-place` | Synthesizes, floorplans and places the tile |
 | `make tile-final` | Takes the tile through scan, clock tree and routing to GDS |
-| `make tile-eco` | Timing repair on a copy of the routed tile |
+| `make tile-eco` | Timing repair on a copy of the routed tile. The tile's routed database meets every limit without it, so neither sign-off nor `make signoff` runs it; it last ran at 855c995, in `make signoff` of run tile_repair |
 | `make tile-views` | Writes the routed tile's LEF and Liberty at SS, TT and FF |
 | `make tile-clock-slew` | Writes the tile's Liberty at given clock pin slews (`CLOCK_SLEWS`) and lists how far its arcs lie from the views' |
 | `make top-place` | Synthesizes, floorplans and places the top |
