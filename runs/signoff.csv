@@ -1,19 +1,19 @@
 name,figure,value
-vbf_tile,bench_cycles,12779
+vbf_tile,bench_cycles,21721
 vbf_tile,bench_latency_cycles,28
 vbf_tile,bench_subcarrier_msps,62.5
-vbf_tile,cell_area_um2,3324.33
+vbf_tile,cell_area_um2,3334.08
 vbf_tile,core_area_um2,4874.56
 vbf_tile,die_area_um2,5049.11
 vbf_tile,excepted_endpoints,0
 vbf_tile,exceptions,2
-vbf_tile,hold_slack_ns,0.010768
+vbf_tile,hold_slack_ns,0.009879
 vbf_tile,period_ns,1
-vbf_tile,power_mw,6.29716
-vbf_tile,setup_slack_ns,0.106185
-vbf_tile,synth_cells,20610
-vbf_tile,timed_endpoints,9144
-vbf_tile,wire_length_um,96698.4
+vbf_tile,power_mw,6.3462
+vbf_tile,setup_slack_ns,0.094854
+vbf_tile,synth_cells,20640
+vbf_tile,timed_endpoints,9124
+vbf_tile,wire_length_um,97663.8
 vieste_bf,bench_cycles,12779
 vieste_bf,bench_latency_cycles,28
 vieste_bf,bench_subcarrier_msps,62.5

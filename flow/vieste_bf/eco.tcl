@@ -302,14 +302,21 @@ dict for {leaf net} $leaves {
   dict set changed [$best getName] $best
   dict set raised $leaf $best
 
-  # The delay buffers left without a load go
-  while {![llength [vbf_loads [[$dead findITerm Y] getNet]]]} {
+  # The delay buffers left without a load go. The walk up the chain stops at
+  # the driver of the net that the leaf now takes, which has loads and may be
+  # a clock gate, with no Y pin.
+  while {[string match BUF* [[$dead getMaster] getName]]
+         && ![llength [vbf_loads [[$dead findITerm Y] getNet]]]} {
     set input [[$dead findITerm A] getNet]
     set output [[$dead findITerm Y] getNet]
     odb::dbInst_destroy $dead
     odb::dbNet_destroy $output
     incr removed
-    set dead [[vbf_driver $input] getInst]
+    set driver [vbf_driver $input]
+    if {$driver eq ""} {
+      break
+    }
+    set dead [$driver getInst]
   }
 }
 utl::info FLW 970 "Port registers: [dict size $leaves] late leaves, $moved clock pins raised, $removed delay buffers removed, $refused leaves refused for slack."
