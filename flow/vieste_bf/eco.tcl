@@ -281,6 +281,12 @@ dict for {leaf net} $leaves {
     if {$upper eq ""} {
       break
     }
+    # A leaf is raised only onto a net that a buffer drives. A clock gate's
+    # output drives the one buffer at the root of its tree, and the leaf's
+    # pins hung on it would take the gate's slow edge.
+    if {![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
     set gain [expr {$below - [vbf_latency [vbf_pin $upper]]}]
     if {$gain > $room || $low - $gain < -$port_window - 20.0} {
       incr refused
