@@ -40,28 +40,40 @@ agrees, 27,385 figures in func and 1,064 in shift; the top's hand-off waits
 for its ECO). CI also checks the top's floorplan, which found `smp_tuser` off
 the south edge in the earlier layouts; the pin script now places it there.
 
-**The repaired design is not signed off.** `make signoff` at 855c995
-rebuilt the tile and the top through routing on an empty build folder. The
-tile's layout (run tile_repair) passes every sign-off check but `record`,
-whose bench cycle count the new bench moves: setup +94.9 ps at SS, hold
-+9.9 ps at FF, IR drop 0.125%, 6.35 mW. The top's routed base (run
-top_repair_base) routed with no overflow and no violation, and before its
-ECO it missed hold at FF by up to 13.9 ps on 29 endpoints, slew on 19 pins
-and clock pin slew at TT on 20 pins, which are the misses that the ECO
-rounds of `make top-eco` repair. The target script on those layouts missed
-the placed top's fanout by one (17 inputs on two index flops of the
-feeder), and 4b434ac removes that load, so the top was laid out again from
-synthesis by `make signoff` at 4b434ac with `--record` (run top_repair).
-The tile's RTL did not change, so its layout stands. The new top places
-with a fanout of 16 at most and routes with no overflow and no violation.
-Before its ECO it gives setup +6.7 ps at SS and misses hold at FF by up to
-2.5 ps on 21 endpoints, slew on 84 pins (448 ps on scan enable pins of the
-gather) and clock pin slew at TT on 31 pins (82.1 ps), which the ECO rounds
-repair. The scan shift simulation passes on every chain of both levels, the
-top's 37 with the tile's netlist in every tile. The ECO's first
-round was in detailed routing when this commit was made, and the later
-rounds, the views, sign-off of both levels and the project's own checks of
-that run had not started.
+**The repaired tile is signed off; the repaired top is not yet.**
+`make signoff` at 855c995 rebuilt the tile and the top through routing on
+an empty build folder, and the tile's full sign-off run with `--record` in
+`make signoff` at b259bb7 gave SIGNOFF PASS on that layout (run
+tile_repair_record, runs/README.rst, section 2.32): setup +94.9 ps at SS,
+hold +9.9 ps at FF, IR drop 0.125%, 6.35 mW, figures recorded in
+runs/signoff.csv. The target script on the layouts of 855c995 missed the
+placed top's fanout by one (17 inputs on two index flops of the feeder),
+and 4b434ac removes that load, so the top was laid out again from
+synthesis by `make signoff` at 4b434ac (run top_repair). The tile's RTL did
+not change, so its layout stands. The new top places with a fanout of 16
+at most and routes with no overflow and no violation. Before its ECO it
+gives setup +6.7 ps at SS and misses hold at FF by up to 2.5 ps on 21
+endpoints, slew on 84 pins (448 ps on scan enable pins of the gather) and
+clock pin slew at TT on 31 pins (82.1 ps), which the ECO rounds repair. The
+scan shift simulation passes on every chain of both levels of that routed
+base, the top's 37 with the tile's netlist in every tile.
+
+The ECO's first round routed clean and left hold at -32.6 ps at FF for the
+next round (run top_repair_eco1). Its second round met two faults of the
+ECO script, both repaired: f97377e (a step that stopped on a clock gate)
+and a2270bc (a clock leaf is no longer raised onto a clock gate's output,
+which had cost 2,582 hold buffers). Round 2 ended with hold -4.6 ps at FF and round 3 with
+setup +5.8 ps and hold -10.9 ps (runs top_repair_eco2 and top_repair_eco3),
+the misses all on the weight port: 45 of the 48 hold endpoints are D pins
+of its port registers behind `wt_data` and `wt_addr`, on a gated clock that
+reads up to 45 ps late against the mean that their budgets count from, and
+the recovery step read setup -9.7 ps at SS into `word_count[8]` behind
+`wt_valid`. The recovery step, the views, the top's sign-off and the
+project's own checks on the top (targets on the routed top, scan shift
+simulation, flat timing, hand-off) had not finished when this status was
+written, and the top's sign-off of this layout is expected to fail on
+slack. The fix belongs to the clocking of the weight port's registers, and
+it reruns the ECO rounds (runs/README.rst, section 2.32).
 
 The figures of the layouts of `make signoff` at b90559e, which gave SIGNOFF
 PASS at both levels, describe the RTL before the repairs and are kept in
@@ -70,9 +82,9 @@ where no run of the repaired RTL has measured the figure yet, and says so.
 
 Open items stand in signoff/pending: the top's utilization at the
 floorplan (31.8% against 52 +- 3), the hold buffers of both levels' clock
-tree stages, and the tiles' clock pin slew against the views. The rows
-other than utilization still give the figures of the layouts before the
-repairs. The top's global routing, which earlier layouts left with a few
+tree stages (counted on the repaired layouts), and the tiles' clock pin
+slew against the views, whose row still gives the figures of the layouts
+before the repairs. The top's global routing, which earlier layouts left with a few
 gcells over by one track, ended with no overflow on both layouts of the
 repaired RTL (runs top_repair_base and top_repair), and its row is
 removed.
@@ -92,7 +104,7 @@ results. Figures come from the runs named, at the commit named.
 | Tile cells | estimate 27,000 | 19,822 synthesized logic cells, 23,636 placed | signoff tile_repair, 855c995 |
 | Tile setup and hold, routed | at least 0 | +94.9 ps SS, +9.9 ps FF | signoff tile_repair, 855c995 |
 | Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.125%; 6.35 mW at TT | signoff tile_repair, 855c995 |
-| Tile sign-off | SIGNOFF PASS | every check passes but record (bench cycles moved by the new bench) | signoff tile_repair, 855c995 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, figures recorded | signoff tile_repair_record (layout of tile_repair), b259bb7 |
 | Stage balance, tile | 650 to 950 ps per stage | placed MUL 726, ACC 714, RND 710, SQR 697, NRG 746 ps; routed 738, 721, 709, 693, 753 ps | targets.py on tile_repair, 855c995 |
 | Fanout, synthesized | at most 16 sinks | tile 15; top 15 | targets.py in make ci, c436f75 |
 | Fanout, placed | at most 16 sinks | tile 16; top 16 (17 on the top of 855c995) | targets.py on tile_repair, 855c995, and on the placed top of top_repair, 4b434ac |
@@ -112,8 +124,8 @@ runs the sign-off command's lock, design, bench, mutant and coverage checks on
 both levels, the tile's flow through global placement, the tile's floorplan
 and scan check, the early constraint checks of both levels, the top's
 floorplan on the estimated tile views with its check, the four-state
-simulation and the fanout target on the synthesized netlists. It took 17 min
-54 s on 3 threads at c436f75, beside a flow run on 14.
+simulation and the fanout target on the synthesized netlists. It took 23 min
+39 s on 3 threads at f97377e, at low priority beside an ECO round on 14.
 
 Other targets are these.
 
@@ -131,7 +143,7 @@ Other targets are these.
 | `make power-estimate` | Power from the workload on the synthesized netlists |
 | `make flat-sta` | Timing across both levels with each tile's parasitics |
 | `make top-final` | Takes the top through clock tree and routing to GDS |
-| `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each a stage of its own followed by Vt swaps, then a recovery step that also reads flat timing at FF (about 1 h 40 min a round on 13 threads, 2 h 15 min for the recovery on 12) |
+| `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each a stage of its own followed by Vt swaps, then a recovery step that also reads flat timing at FF (84 minutes for the first round of run top_repair_eco1 on 14 threads, most of it detailed routing) |
 | `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
 | `make top-check` | Builds the top's floorplan (estimated tile views by default) and checks its settings |
 | `make handoff` | Collects GDS, LEF, Liberty, netlist and SPEF of both levels, and writes their SDC from a timing run of each mode that must read back alone |
