@@ -72,8 +72,12 @@ the recovery step read setup -9.7 ps at SS into `word_count[8]` behind
 project's own checks on the top (targets on the routed top, scan shift
 simulation, flat timing, hand-off) had not finished when this status was
 written, and the top's sign-off of this layout is expected to fail on
-slack. The fix belongs to the clocking of the weight port's registers, and
-it reruns the ECO rounds (runs/README.rst, section 2.32).
+slack. The worst paths show why: bay 0's clock runs through two stages
+whose delay is wire (66 ps each at FF, 75 ps at SS), so its registers,
+balanced at SS, read late at FF, and the weight port's gate, an ICGx2,
+drives seven loads after the ECO's leaf copies. The repair is in the clock
+tree step and the ECO's leaf copy, and it reruns the top from its clock
+tree step (runs/README.rst, section 2.32).
 
 The figures of the layouts of `make signoff` at b90559e, which gave SIGNOFF
 PASS at both levels, describe the RTL before the repairs and are kept in
