@@ -348,7 +348,8 @@ one more, and ``smp_tready`` falls. No beat is lost on either stream.
 
 The latency from the cycle in which beat 0 of a subcarrier is accepted to the
 cycle in which the first beat of its beams is valid is at most 44 cycles for
-every subcarrier while ``bm_tready`` stays 1, with or without weight writes.
+every subcarrier whose beats arrive at full rate, while ``bm_tready`` stays 1,
+with or without weight writes.
 
 The block waits only before it accepts a beat 0. ``smp_tready`` rises for a
 beat 0 once that beat is seen at the port and slot 12 of the previous
