@@ -46,7 +46,8 @@
       "+test=core_reset +seed=3",
       "+test=cfg_reset",
       "+test=both_resets +seed=7",
-      "+test=selection"
+      "+test=selection",
+      "+test=pauses"
     ],
     "data": [
       "tests/cases"

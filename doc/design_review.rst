@@ -50,11 +50,15 @@ R7   Ends take three accesses and shifts   high      APPLY copies the whole shad
      four. A start of symbol between them            the next start of symbol, with a      start of symbol between
      runs a symbol with mixed or                     pending bit. AT_SWAP waits for the    accesses)
      non-increasing ends.                            next half swap instead.
-R8   END_2 = 100 and END_3 = 101. Subband  medium    Closes are issued at least 64 cycles  bench runs
-     3's close reloads the held sums                 apart. The feeder keeps smp_tready    test=subbands,
-     during subband 2's collection, and              at 0 before beat 0 of a closing       test=selection (END 8 to
-     tiles 4 to 7 return subband 3's                 subcarrier until the spacing is met,  15, one-subcarrier
-     sums.                                           and every close updates the history.  subbands)
+R8   END_2 = 100 and END_3 = 101. Subband  medium    The reloads of the held sums are      bench runs
+     3's close reloads the held sums                 kept at least 64 cycles apart,        test=subbands,
+     during subband 2's collection, and              counted from slot 12 of the closing   test=selection (END 8 to
+     tiles 4 to 7 return subband 3's                 pass, so that a pause of the input    15, one-subcarrier
+     sums.                                           inside it is covered. The feeder      subbands), test=pauses
+                                                     keeps smp_tready at 0 before beat 0   (pauses inside closing
+                                                     of a closing subcarrier until the     subcarriers)
+                                                     spacing is met, and every close
+                                                     updates the history.
 R9   A core reset clears read data before  medium    The held address, data and read data  bench runs
      the cfg side captures it, and                   have no reset. Only the request and   test=core_reset,
      ctl_ack completes with zero data. A             acknowledge levels reset, and each    test=cfg_reset,

@@ -226,11 +226,16 @@ symbol: a subcarrier of a later subband, a tail subcarrier, or a start of
 symbol. Every close updates the history of the subband's 32 beams (section
 3.2), and the sorter ranks them.
 
-Closes are issued at least 64 cycles apart, because the held sums of one
-close are collected from the tiles over that time. Before it accepts beat 0
-of a subcarrier that closes a subband, the block keeps ``smp_tready`` at 0
-until that spacing is met (section 7.2). This slows the input only in layouts
-with subbands of fewer than four subcarriers.
+A close reloads the tiles' held sums when slots 12 to 15 of the closing
+subcarrier are issued, and the held sums of one close are collected from the
+tiles before the next reload. The block keeps at least 64 cycles between the
+reloads of two closes, whatever the input does. Before it
+accepts beat 0 of a subcarrier that closes a subband, it keeps ``smp_tready``
+at 0 until that spacing is met (section 7.2). At full input rate this puts
+closes 64 cycles apart and slows the input only in layouts with subbands of
+fewer than four subcarriers. A pause of the input inside a closing
+subcarrier delays its reload, and the next close waits for 64 cycles after
+it.
 
 5.3 Ranking
 -----------

@@ -576,14 +576,25 @@ apart. The feeder keeps them 64 cycles apart, which leaves 29 cycles for
 repeater stages on the energy path, and neither the history nor the sorter
 needs a queue.
 
+The spacing is kept between reloads. The tiles reload their held values at
+slots 12 to 15 of the closing pass, and the sequencer holds slot 4g of a pass
+until group g is in the buffer (section 2.2), so a pause of the input inside
+the closing subcarrier puts any number of cycles between the pass's launch
+and its reload. The feeder counts the age of the last close from the issue
+of slot 12 of its pass, and holds the age at zero from the launch until
+then. Slot 12 comes at least 12 cycles after a launch and at least 15 cycles
+after the acceptance of beat 0, so a flush is launched at an age of at least
+52 cycles, and ``smp_tready`` for the beat 0 of a closing subcarrier rises at
+an age of at least 49 cycles. Either way the next reload is at least 64
+cycles after the last one, and at full input rate closes are 64 cycles apart
+as before.
+
 The feeder finds a closing subcarrier in its lookup stage, where an END equal
-to the next subcarrier index marks a close by that subcarrier. It keeps
-``smp_tready`` at 0 for that subcarrier's beat 0 until the close is at least
-64 cycles after the previous one at its earliest issue, three cycles after
-the acceptance. A flush waits alike. Every close updates the history. The
-spacing slows the input only in layouts with subbands of fewer than four
-subcarriers, and ends that do not increase can mark a close that does not
-take place, which delays that subcarrier's acceptance and nothing else.
+to the next subcarrier index marks a close by that subcarrier. Every close
+updates the history. The spacing slows the input only in layouts with
+subbands of fewer than four subcarriers, and ends that do not increase can
+mark a close that does not take place, which delays that subcarrier's
+acceptance and nothing else.
 
 8 Floorplan and clocking
 ========================

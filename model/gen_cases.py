@@ -200,23 +200,34 @@ class Case:
     # Sample stream
     # ------------------------------------------------------------------------
 
+    # A beat 0 that the block keeps is marked, because beats dropped before
+    # a start of symbol are accepted at full rate.
     def beat(self, data, last=False, user=False, gap=0, mark=0):
+        if gap > 0xFFFF:
+            raise ValueError(f"a gap of {gap} cycles does not fit a beat record")
         first = self.model.beat_count == 0
         self.model.beat(data, last, user)
-        argument = int(last) | (int(user) << 1) | (int(first) << 2) | (mark << 3) | (gap << 8)
+        kept = first and self.model.running
+        argument = (int(last) | (int(user) << 1) | (int(first) << 2) | (mark << 3)
+                    | (int(kept) << 5) | (gap << 8))
         self.sample_record(OP_BEAT, argument, data)
 
     def sample_record(self, op, argument, data, expanded=1):
         self.samples.append((op, argument, data))
         self.sample_count += expanded
 
-    def subcarrier(self, samples, sos=False, gap=0, last_beat=11, tlast=True, sos_beat=0, mark=0):
+    def subcarrier(self, samples, sos=False, gap=0, last_beat=11, tlast=True, sos_beat=0, mark=0,
+                   pause=None):
+        """pause: (beat, cycles), the source idles for cycles after that beat."""
         bits = subcarrier_bits(samples)
+        gaps = {0: gap}
+        if pause is not None:
+            gaps[pause[0] + 1] = pause[1]
         for j in range(last_beat + 1):
             self.beat((bits >> (64 * j)) & MASK64,
                       last=tlast and j == last_beat,
                       user=sos and j == sos_beat,
-                      gap=gap if j == 0 else 0,
+                      gap=gaps.get(j, 0),
                       mark=mark if j == 0 else 0)
 
     def symbol(self, rows, **options):
@@ -883,8 +894,11 @@ def case_subbands():
 def case_framing():
     case = Case("framing", 606)
     length = 24
-    configure(case, [4, 8, 12, 16, 20, 20, 20, 20], [case.rng.randint(0, 10) for _ in range(BEAMS)])
-    load_first_set(case, random_set(case.rng, 60, limit=128))
+    ends = [4, 8, 12, 16, 20, 20, 20, 20]
+    shifts = [case.rng.randint(0, 10) for _ in range(BEAMS)]
+    words = random_set(case.rng, 60, limit=128)
+    configure(case, ends, shifts)
+    load_first_set(case, words)
 
     def status_check():
         case.barrier()
@@ -900,6 +914,9 @@ def case_framing():
             options.setdefault("sos", index == 0)
             case.subcarrier(random_samples(case.rng, 300), **options)
 
+    # one-beat start of symbol after power-up
+    framed({0: {"sos": True, "last_beat": 0}})
+    status_check()
     framed({})
 
     # TLAST missing at symbol end
@@ -933,6 +950,33 @@ def case_framing():
     framed({0: {"sos": True, "last_beat": 0}})
     status_check()
     framed({})
+
+    # Short start of symbol after a core reset
+    # The first start of symbol that the block keeps ends on beat 0, 1 or 2,
+    # and the next beat 0 waits at the port behind it.
+    for last_beat in (0, 1, 2):
+        quiet_core_reset(case)
+        configure(case, ends, shifts)
+        load_first_set(case, words)
+        framed({0: {"sos": True, "last_beat": last_beat}})
+        status_check()
+
+    # the same behind dropped subcarriers
+    quiet_core_reset(case)
+    configure(case, ends, shifts)
+    load_first_set(case, words)
+    for last_beat in (11, 0, 11):
+        case.subcarrier(random_samples(case.rng, 300), last_beat=last_beat)
+    framed({0: {"sos": True, "last_beat": 0}})
+    status_check()
+
+    # a symbol of one beat
+    quiet_core_reset(case)
+    configure(case, ends, shifts)
+    load_first_set(case, words)
+    case.subcarrier(random_samples(case.rng, 300), sos=True, last_beat=0)
+    framed({})
+    status_check()
     return case
 
 
@@ -1304,9 +1348,89 @@ def case_selection():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Run 12: pauses inside closing subcarriers
+# ----------------------------------------------------------------------------
+
+def subband_at(ends, index):
+    if index >= ends[7]:
+        return None
+    return next(k for k in range(SUBBANDS) if index < ends[k])
+
+
+def closes(ends, index):
+    """The subcarrier at index closes a subband of its own symbol."""
+    return index > 0 and subband_at(ends, index - 1) is not None and \
+        subband_at(ends, index) != subband_at(ends, index - 1)
+
+
+def case_pauses():
+    case = Case("pauses", 1212)
+    load_first_set(case, ramp_set())
+
+    def phase(ends, length, pauses):
+        """pauses: one {subcarrier index: (beat, cycles)} for each symbol."""
+        case.barrier()
+        configure(case, ends, [6] * BEAMS)
+        case.barrier()
+        for count, symbol_pauses in enumerate(pauses):
+            for index in range(length):
+                loud = case.rng.sample(range(ANTENNAS), 8)
+                case.subcarrier(strong_row(case.rng, loud), sos=index == 0,
+                                pause=symbol_pauses.get(index))
+            if count % 8 == 7 or count == len(pauses) - 1:
+                case.barrier()
+                for address in range(REG_SELECT, REG_SELECT + 2 * SUBBANDS):
+                    case.poll(address)
+                case.barrier()
+
+    def lengths(count):
+        return [100, 600] + [case.rng.randint(100, 600) for _ in range(count - 2)]
+
+    # Long pauses in the closing subcarrier
+    # The paused subcarrier closes subband 0, and the next subcarrier closes
+    # subband 1 right behind it, by a flush ahead of the next start of symbol
+    # or as the following subcarrier.
+    pauses = []
+    for beat, cycles in zip(range(3, 11), lengths(8)):
+        pauses += [{2: (beat, cycles)}, {}]
+    phase([2] + [3] * 7, 3, pauses)
+
+    pauses = []
+    for beat, cycles in zip(range(3, 11), lengths(8)):
+        pauses += [{2: (beat, cycles)}, {}]
+    for index in (3, 4):
+        pauses.append({index: (case.rng.randint(3, 10), case.rng.randint(100, 600))})
+    pauses.append({2: (10, 600), 3: (3, 100)})
+    phase([2, 3, 4, 4, 4, 4, 4, 4], 5, pauses)
+
+    # Random traffic with short pauses
+    # Subbands of one or two subcarriers keep the closes at their spacing, and
+    # most closing subcarriers pause after one of beats 3 to 10.
+    layouts = [[1, 2, 3, 4, 5, 6, 7, 8], [1, 3, 4, 6, 7, 9, 10, 11]]
+    for _ in range(2):
+        ends = []
+        for _ in range(SUBBANDS):
+            ends.append((ends[-1] if ends else 0) + case.rng.randint(1, 2))
+        layouts.append(ends)
+    for ends in layouts:
+        length = ends[7] + case.rng.randint(0, 2)
+        pauses = []
+        for _ in range(10):
+            symbol_pauses = {}
+            for index in range(length):
+                share = 0.6 if closes(ends, index) else 0.1
+                if case.rng.random() < share:
+                    symbol_pauses[index] = (case.rng.randint(3, 10), case.rng.randint(1, 50))
+            pauses.append(symbol_pauses)
+        phase(ends, length, pauses)
+    case.poll(REG_STATUS)
+    return case
+
+
 CASES = [case_workload, case_backpressure, case_weights, case_apply, case_subbands,
          case_framing, case_arith, case_core_reset, case_cfg_reset, case_both_resets,
-         case_selection]
+         case_selection, case_pauses]
 
 
 def main():

@@ -158,23 +158,27 @@ module vbf_feeder
   // Subcarrier index and subband
   // ==========================================================================
 
-  // Two copies of the index, each feeding four of the eight comparators
+  // Two copies of the index, each feeding four of the eight comparators,
+  // and a third that feeds the increment alone
   logic [11:0] index_low;
   logic [11:0] index_high;
+  logic [11:0] index_count;
   logic [11:0] index_next;
 
   assign index_next = smp_tuser ? 12'd0
-                    : (index_low == 12'hfff) ? index_low
-                    : index_low + 12'd1;
+                    : (index_count == 12'hfff) ? index_count
+                    : index_count + 12'd1;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      index_low  <= '0;
-      index_high <= '0;
+      index_low   <= '0;
+      index_high  <= '0;
+      index_count <= '0;
     end else if (start) begin
-      index_low  <= index_next;
-      index_high <= index_next;
+      index_low   <= index_next;
+      index_high  <= index_next;
+      index_count <= index_next;
     end
   end
 
@@ -384,25 +388,33 @@ module vbf_feeder
   // as a pass of the 16 slots with bc_close set and bc_in_band clear that
   // reaches neither the gather nor the credits. The symbol's first subcarrier
   // then waits outside the block for the new selection, so that its latency
-  // is that of every other subcarrier. The flush keeps 64 cycles from the
-  // previous close, as every close does, so that the held sums of that close
-  // have been collected.
+  // is that of every other subcarrier. The flush keeps 64 cycles between
+  // reloads of the held sums, as every close does, so that the held sums of
+  // the previous close have been collected.
   logic [5:0] close_age;
   logic       close_launch;
+  logic       close_waiting;
   logic [2:0] close_launch_subband;
   logic       flush_request;
   logic       admit_hold;
 
   assign flush_request        = first_beat & smp_tvalid & smp_tuser & open_valid & !admit_hold;
-  assign flush_launch         = flush_request & !seq_busy & (close_age == 6'd63) & !write_gap;
+  assign flush_launch         = flush_request & !seq_busy & (close_age >= 6'd51) & !write_gap;
   assign close_launch         = (launch & desc_close) | flush_launch;
   assign close_launch_subband = flush_launch ? open_subband : desc_close_subband;
 
-  // Cycles since the last close was launched, less one, held at 63
+  // The tiles reload their held sums at slots 12 to 15 of a closing pass,
+  // which a pause in the input can hold back any number of cycles after the
+  // launch. The age therefore counts from the issue of slot 12 and stays at
+  // zero until then. Slot 12 follows a launch by 12 cycles at the least, so
+  // a close launched at an age of 51 reloads 64 cycles after the last one.
+  assign close_waiting = seq_busy & seq_close & (slot <= 4'd12);
+
+  // Cycles since the last reload, less one, held at 63
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_age <= 6'd63;
-    end else if (close_launch) begin
+    end else if (close_launch | close_waiting) begin
       close_age <= 6'd0;
     end else if (close_age != 6'd63) begin
       close_age <= close_age + 6'd1;
@@ -469,18 +481,20 @@ module vbf_feeder
   // that a subcarrier waits before it is accepted and never after. A start of
   // symbol waits until no subband is open and every update is in the
   // selection table. A subcarrier that closes a subband waits until its
-  // launch, three cycles after beat 0 at the earliest, keeps 64 cycles from
-  // the previous close. Beats after a core reset are dropped at full rate.
+  // slot 12, 15 cycles after beat 0 at the earliest, keeps 64 cycles from
+  // the last reload. Beats after a core reset are dropped at full rate.
   logic admit_hold_next;
+  logic running_next;
   logic next_first;
   logic sos_clear;
   logic close_clear;
   logic beat_open;
 
   assign admit_hold_next = start | (admit_hold & !(go & (slot == 4'd12)));
+  assign running_next    = accept ? keep_beat : running;
   assign next_first      = accept ? last_beat : first_beat;
   assign sos_clear       = !open_valid & (pending == 8'd0);
-  assign close_clear     = !next_close | (close_age >= 6'd59);
+  assign close_clear     = !next_close | (close_age >= 6'd47);
   assign beat_open       = smp_tvalid & !accept & (smp_tuser ? sos_clear : close_clear);
 
   always_ff @(posedge clk) begin
@@ -489,7 +503,7 @@ module vbf_feeder
       smp_tready <= 1'b0;
     end else begin
       admit_hold <= admit_hold_next;
-      smp_tready <= !running | !next_first | (!admit_hold_next & beat_open);
+      smp_tready <= !running_next | !next_first | (!admit_hold_next & beat_open);
     end
   end
 

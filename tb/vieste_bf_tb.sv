@@ -52,6 +52,7 @@ module vieste_bf_tb;
   localparam int  STALL_LIMIT   = 40000;
   localparam int  MAX_ERRORS    = 8;
   localparam int  LATENCY_LIMIT = 44;
+  localparam int  ADMIT_CYCLES  = 16;
   localparam int  READY_SETTLE  = 200;
   localparam real CFG_PERIOD    = 10.0;
   localparam real CFG_DRIVE     = 1.0;
@@ -353,6 +354,8 @@ module vieste_bf_tb;
   longint accept_cycle [SOURCE_DEPTH];
   bit     full_rate    [SOURCE_DEPTH];
   longint last_beat_cycle;
+  longint kept_cycle;
+  longint offered_cycle;
   longint window_start_cycle;
   longint window_end_cycle;
   int     window_start_count;
@@ -463,10 +466,20 @@ module vieste_bf_tb;
     return core_cut > passed;
   endfunction
 
-  // A subcarrier counts as full rate when its beats follow in consecutive cycles
+  // A subcarrier counts as full rate when its beats follow in consecutive
+  // cycles. The block never holds a beat after beat 0, so only a pause of the
+  // source takes a subcarrier off full rate.
   task automatic beat_accepted(logic [23:0] argument, longint at);
     last_progress = at;
     if (argument[2]) begin
+      // Beat 0 of a kept subcarrier waits for slot 12 of the one before,
+      // which is issued 16 cycles after that one's beat 0 at the earliest.
+      if (argument[5]) begin
+        if (kept_cycle >= 0 && at - kept_cycle < ADMIT_CYCLES)
+          fail($sformatf("beat 0 of subcarrier %0d accepted %0d cycles after the previous beat 0, at least %0d required",
+                         subcarriers, at - kept_cycle, ADMIT_CYCLES));
+        kept_cycle = at;
+      end
       current_source = subcarriers;
       accept_cycle[subcarriers % SOURCE_DEPTH] = at;
       full_rate[subcarriers % SOURCE_DEPTH]    = 1'b1;
@@ -540,10 +553,11 @@ module vieste_bf_tb;
             core_step();
           taken = 1'b0;
           if (!sample_cut(passed)) begin
-            smp_tdata  = data;
-            smp_tlast  = argument[0];
-            smp_tuser  = argument[1];
-            smp_tvalid = 1'b1;
+            smp_tdata     = data;
+            smp_tlast     = argument[0];
+            smp_tuser     = argument[1];
+            smp_tvalid    = 1'b1;
+            offered_cycle = cycle;
             forever begin
               @(negedge core_clk);
               if (sample_cut(passed))
@@ -553,8 +567,12 @@ module vieste_bf_tb;
                 taken_at = cycle;
                 break;
               end
+              // only a beat 0 may wait
+              if (!argument[2] && cycle == offered_cycle)
+                fail($sformatf("a beat after beat 0 of subcarrier %0d waits for smp_tready", current_source));
               core_step();
             end
+            offered_cycle = -1;
             // A reset that starts after the ready was seen leaves nothing to count
             if (taken) begin
               core_step();
@@ -1083,6 +1101,7 @@ module vieste_bf_tb;
     else
       fail("core reset that the case does not expect");
     subcarriers        = 0;
+    kept_cycle         = -1;
     beat_in_subcarrier = 0;
     valid_seen         = 1'b0;
   endtask
@@ -1297,7 +1316,11 @@ module vieste_bf_tb;
       $display("ERROR: barriers reached %0d %0d %0d %0d, released %0d, beam record %0d, %0d beats checked",
                arrived[SAMPLE], arrived[WEIGHT], arrived[CONFIG], arrived[CONTROL], released,
                expect_ptr, beats_checked);
-      fail($sformatf("no progress for %0d cycles", STALL_LIMIT));
+      if (offered_cycle >= 0)
+        fail($sformatf("no progress for %0d cycles, a sample beat waits for smp_tready since cycle %0d",
+                       STALL_LIMIT, offered_cycle));
+      else
+        fail($sformatf("no progress for %0d cycles", STALL_LIMIT));
       $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
       $finish;
     end
@@ -1337,6 +1360,8 @@ module vieste_bf_tb;
     subcarriers        = 0;
     current_source     = 0;
     last_beat_cycle    = 0;
+    kept_cycle         = -1;
+    offered_cycle      = -1;
     window_start_count = 0;
     window_end_count   = 0;
     window_start_time  = 0.0;
