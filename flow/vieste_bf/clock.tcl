@@ -228,8 +228,27 @@ utl::info FLW 958 "Leaf balance: $moved clock gates moved up their tree, $padded
 # Bay balance
 # ----------------------------------------------------------------------------
 
-# Tile pins of a bay, their mean arrival, and the mean register arrival of
-# each of its regions
+# The bays are balanced on a blend of both corners. The end bays' trunk
+# is mostly wire, which is as slow at FF as at SS, and the centre bay's
+# delay chains are cells, which are about twice as fast at FF. Balanced at
+# SS alone, the end bays come late at FF by all of the difference. The
+# blend is the mean of the SS arrival and the FF arrival scaled by the
+# ratio of the two over every register, so that a cell's delay counts the
+# same at both corners and the end bays' skew is shared out between them.
+set all_registers {}
+foreach root $::vbf_tap_nets {
+  lappend all_registers {*}[vbf_leaves $root]
+}
+set ::vbf_corner_ratio [expr {[vbf_mean_arrival $all_registers max] / [vbf_mean_arrival $all_registers min]}]
+utl::info FLW 967 [format "Clock arrival ratio SS to FF over %d registers: %.2f" \
+  [llength $all_registers] $::vbf_corner_ratio]
+
+proc vbf_blend_arrival {pins} {
+  return [expr {0.5 * ([vbf_mean_arrival $pins max] + $::vbf_corner_ratio * [vbf_mean_arrival $pins min])}]
+}
+
+# Tile pins of a bay, their blended arrival, and the blended register
+# arrival of each of its regions
 proc vbf_bay_arrivals {bay} {
   set net [[ord::get_db_block] findNet clock_bay${bay}_tile_pins]
   set tiles {}
@@ -241,10 +260,10 @@ proc vbf_bay_arrivals {bay} {
   set regions {}
   if {[dict exists $::vbf_taps $bay]} {
     foreach region [dict get $::vbf_taps $bay] {
-      dict set regions $region [vbf_mean_arrival [vbf_leaves clock_bay${region}_registers] max]
+      dict set regions $region [vbf_blend_arrival [vbf_leaves clock_bay${region}_registers]]
     }
   }
-  return [list [vbf_mean_arrival $tiles max] $regions $tiles]
+  return [list [vbf_blend_arrival $tiles] $regions $tiles]
 }
 
 proc vbf_bay_leaves {bay} {
@@ -271,7 +290,7 @@ for {set round 0} {$round < 2} {incr round} {
     set latest [expr {$tile + $tile_insertion}]
     dict for {region registers} $regions {
       set latest [expr {max($latest, $registers)}]
-      utl::info FLW 952 [format "Round %d region %s: tile pins %.1f, registers %.1f ps at SS" \
+      utl::info FLW 952 [format "Round %d region %s: tile pins %.1f, registers %.1f ps blended" \
         $round $region $tile $registers]
     }
     set before_tile [expr {$latest - $tile - $tile_insertion}]
@@ -480,9 +499,16 @@ foreach entry $::vbf_sram_pins {
     }
   } else {
     # The buffer and its wires add their own delay, so the choice is made
-    # again with what the first one measured
+    # again with what the first one measured. The nets of the delay chains
+    # are left out: the wire up to the SRAM's north end loaded their BUFx2
+    # drivers with about 15 fF, which made the registers of bay 2 about
+    # 100 ps later at SS than the balance had left them. An SRAM still
+    # early after the choice gets a chain of its own.
     set nets [lmap net [vbf_tree_nets clock_bay$bay] {
       if {[$net getName] eq "clock_bay${bay}_tile_pins"} { continue }
+      set driver [vbf_driver_pin $net]
+      set source [$block findInst [lindex [split $driver /] 0]]
+      if {[[$source getMaster] getName] eq "BUFx2_ASAP7_75t_L"} { continue }
       set net
     }]
     set aim $want
@@ -498,6 +524,13 @@ foreach entry $::vbf_sram_pins {
         break
       }
       set aim [expr {$aim - $off}]
+    }
+    for {set count 0} {$count < 10} {incr count} {
+      if {[get_property [get_pins $name/$pin] arrival_min_rise] >= $want - 8.0} {
+        break
+      }
+      vbf_delay clock_${tag}_buffer/A 1 clock_$tag
+      estimate_parasitics -placement
     }
   }
   set arrival [get_property [get_pins $name/$pin] arrival_min_rise]
@@ -537,8 +570,9 @@ foreach root $::vbf_tap_nets {
     $root [llength $leaves] $low $high $low_ff $high_ff]
 }
 for {set bay 0} {$bay < 5} {incr bay} {
-  lassign [vbf_bay_arrivals $bay] tile
-  utl::info FLW 959 [format "Bay %d tile pins: %.1f ps at SS" $bay $tile]
+  lassign [vbf_bay_arrivals $bay] tile regions tiles
+  utl::info FLW 959 [format "Bay %d tile pins: %.1f ps at SS, %.1f ps at FF" $bay \
+    [vbf_mean_arrival $tiles max] [vbf_mean_arrival $tiles min]]
 }
 
 # Hold buffers in front of the SRAM inputs

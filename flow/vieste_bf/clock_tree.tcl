@@ -216,10 +216,15 @@ foreach iterm $sram_pins {
 # ----------------------------------------------------------------------------
 
 # The root stands at the south edge below the clock pin and drives the
-# centre bay and one arm buffer in each of the two next bays. Each arm drives
-# its own bay and the end bay beyond it, so that no trunk segment is longer
-# than about two tile pairs. The trunk runs on M6 over the tiles, to drivers
-# in the strip below the SRAMs.
+# centre bay and one arm on each side. An arm crosses a tile pair to the
+# next bay, feeds that bay, and crosses the next pair to the end bay. The
+# trunk runs on M6 over the tiles, to drivers in the strip below the SRAMs.
+# Every crossing starts from a repeater at the edge of the bay that it
+# leaves and ends at the edge of the bay that it reaches, so that no stage
+# is longer than a tile pair. Wire delay grows with the square of a stage's
+# length and hardly changes with the corner, while a cell's delay at FF is
+# about half its delay at SS. With two crossings of 120 um from bay centre
+# to bay centre, the end bays, balanced at SS, came about 45 ps late at FF.
 set pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set row [expr {round(0.27 * $dbu)}]
 set strip_y [expr {[$core yMin] + 24 * $row}]
@@ -232,17 +237,36 @@ set trunk [odb::dbNet_create $block clock_trunk]
 [$root findITerm Y] connect $trunk
 set trunk_nets [list clock_trunk]
 
+proc vbf_trunk_stage {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [vbf_new_inst BUFx16f_ASAP7_75t_L $name $x $y]
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set inset [expr {3 * $dbu}]
 set feeds [dict create 2 $trunk]
+lassign [lindex $::vbf_bays 2] centre_low centre_high
 foreach {arm near far} {west 1 0 east 3 4} {
   lassign [lindex $::vbf_bays $near] low high
-  set buffer [vbf_new_inst BUFx16f_ASAP7_75t_L clock_$arm [expr {($low + $high) / 2}] \
-    [expr {$strip_y + 4 * $row}]]
-  [$buffer findITerm A] connect $trunk
-  set net [odb::dbNet_create $block clock_trunk_$arm]
-  [$buffer findITerm Y] connect $net
-  lappend trunk_nets clock_trunk_$arm
-  dict set feeds $near $net
-  dict set feeds $far $net
+  if {$arm eq "west"} {
+    set leave [expr {$centre_low + $inset}]
+    set reach [expr {$high - $inset}]
+    set onward [expr {$low + $inset}]
+  } else {
+    set leave [expr {$centre_high - $inset}]
+    set reach [expr {$low + $inset}]
+    set onward [expr {$high - $inset}]
+  }
+  set y [expr {$strip_y + 4 * $row}]
+  set span [vbf_trunk_stage clock_${arm}_leave $leave $y $trunk]
+  set near_net [vbf_trunk_stage clock_$arm $reach $y $span]
+  set far_net [vbf_trunk_stage clock_${arm}_onward $onward $y $near_net]
+  lappend trunk_nets [$span getName] [$near_net getName] [$far_net getName]
+  dict set feeds $near $near_net
+  dict set feeds $far $far_net
 }
 
 # Double width and spacing while the top is routed. At three tracks with the

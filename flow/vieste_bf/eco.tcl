@@ -334,8 +334,15 @@ utl::info FLW 970 "Port registers: [dict size $leaves] late leaves, $moved clock
 # A leaf whose clock pins spread over 60 to 90 um of rows reads up to 88 ps
 # of slew at TT against 60. The half of its pins farther from the driver
 # moves to a copy of the driver at their centre, fed from the same net, so
-# that their latency stays close to the rest.
+# that their latency stays close to the rest. A driver fed by a clock gate
+# is sized up instead, because copies had loaded the weight port's ICGx2
+# with seven leaves at 76 ps of slew.
+set leaf_upsizes {
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
 set copies 0
+set upsized 0
 dict for {name net} $hot_leaves {
   if {[dict exists $raised $name]} {
     set net [dict get $raised $name]
@@ -347,6 +354,17 @@ dict for {name net} $hot_leaves {
   }
   set inst [$driver getInst]
   if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set feed_net [[$inst findITerm A] getNet]
+  set feed [expr {$feed_net eq "NULL" ? "" : [vbf_driver $feed_net]}]
+  if {$feed eq "" || ![regexp {^(BUF|INV)} [[[$feed getInst] getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $leaf_upsizes $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $leaf_upsizes $master]]
+      dict set changed $name $net
+      incr upsized
+    }
     continue
   }
   lassign [vbf_xy $driver] dx dy
@@ -387,7 +405,7 @@ dict for {name net} $hot_leaves {
   dict set changed $name $net
   incr copies
 }
-utl::info FLW 971 "Clock leaves: $copies drivers copied to the far half of their pins."
+utl::info FLW 971 "Clock leaves: $copies drivers copied to the far half of their pins, $upsized fed by a clock gate sized up."
 
 # ----------------------------------------------------------------------------
 # Long signal nets
