@@ -403,14 +403,12 @@ module vbf_feeder
   assign close_launch         = (launch & desc_close) | flush_launch;
   assign close_launch_subband = flush_launch ? open_subband : desc_close_subband;
 
-  // The tiles reload their held sums at slots 12 to 15 of a closing pass,
-  // which a pause in the input can hold back any number of cycles after the
-  // launch. The age therefore counts from the issue of slot 12 and stays at
-  // zero until then. Slot 12 follows a launch by 12 cycles at the least, so
+  // Cycles since the last reload, less one, held at 63. The tiles reload
+  // their held sums at slots 12 to 15 of a closing pass, which a pause in
+  // the input can hold back any number of cycles after the launch, so the
+  // age stays at zero from the launch until slot 12 is issued
+  // (close_waiting). Slot 12 follows a launch by 12 cycles at the least, so
   // a close launched at an age of 51 reloads 64 cycles after the last one.
-  assign close_waiting = seq_busy & seq_close & (slot <= 4'd12);
-
-  // Cycles since the last reload, less one, held at 63
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_age <= 6'd63;
@@ -445,6 +443,8 @@ module vbf_feeder
   logic       seq_close;
   logic       seq_flush;
   logic [2:0] seq_close_subband;
+
+  assign close_waiting = seq_busy & seq_close & (slot <= 4'd12);
 
   always_ff @(posedge clk) begin
     if (launch | flush_launch) begin
