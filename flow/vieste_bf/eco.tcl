@@ -817,7 +817,44 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+# Where a new cell finds no free site among the locked ones (three hold
+# buffers in round 3 of run top_feeder, DPL-0036), the cells within 10 um
+# of every new or changed cell are freed and legalization runs again. Every
+# signal wire is routed again below, so a moved neighbour costs no more.
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 981 "ECO: legalization with every old cell locked failed ($message), neighbours freed."
+  set bin [expr {10 * $dbu}]
+  set moving {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lassign [$inst getLocation] x y
+      dict set moving "[expr {$x / $bin}] [expr {$y / $bin}]" 1
+    }
+  }
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set bx [expr {$x / $bin}]
+    set by [expr {$y / $bin}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $moving "[expr {$bx + $dx}] [expr {$by + $dy}]"]} {
+          $inst setPlacementStatus PLACED
+          incr freed
+          break
+        }
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        break
+      }
+    }
+  }
+  utl::info FLW 982 "ECO: $freed neighbouring cells freed for legalization."
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
