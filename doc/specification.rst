@@ -669,7 +669,14 @@ carry power only.
 ----------------------
 
 The core clock enters at the south centre. A designed trunk on M6 and M7 runs
-from the centre bay to the five bays. Its wires are three tracks wide with the
+from the centre bay to the five bays. The root drives the centre bay's
+driver and one arm to each side. Each crossing of a tile pair starts from a
+repeater at the edge of the bay that it leaves and ends at the edge of the
+bay that it reaches, so that no trunk stage is longer than a tile pair.
+This keeps the wire's share of the end bays' clock delay small, because
+wire delay grows with the square of a stage's length and hardly changes
+with the corner, while a cell is about twice as fast at FF as at SS. The
+trunk's wires are three tracks wide with the
 wide-wire spacing of 72 nm, because the deck forbids M6 and M7 wires whose
 width is an even multiple of the minimum (M6.W.3, M7.W.3). The clock step
 builds them at double width and spacing, and the ECO of section 8.6 widens
@@ -679,7 +686,9 @@ stands in the strip below the SRAMs and feeds the bay's register taps and a
 driver of the tiles' own, a few rows below the tiles' clock pins, which
 drives those pins alone. The top's tree balances against the tile's
 insertion delay from the tile's Liberty, which is written for 40 ps of slew
-at the clock pin.
+at the clock pin. The bays are balanced on the mean of the SS arrival and
+the FF arrival scaled by the ratio of the two over all registers, so that
+the skew left by the trunk's wire is shared between the corners.
 ``cfg_clk`` has a small tree at the west end.
 
 The SRAM clock pins hang on the register tree at a tap about 50 ps ahead of the
@@ -799,12 +808,15 @@ step on paths out of the tiles was added when the tile's model took an
 ideal edge at its clock pin, while the tree brought 51 to 154 ps there.
 Flat timing reads the real slew.
 
-The ECO runs in three rounds, each a stage of its own in a layout variant
+The ECO runs in two rounds, each a stage of its own in a layout variant
 of its own, on the swapped layout of the round before and planned on the
-sign-off command's extraction of that layout. The second round's layout
-already meets the slack, slew and clock limits, and the third clears the
-stages still over the margins above. A stopped run goes on from
-the last finished round.
+sign-off command's extraction of that layout. The first repairs the routed
+base, and the second mostly the stages whose new wire ran long. What the
+rounds leave on port nets and on paths from the ports goes to the recovery
+step below. A stopped run goes on from the last finished round. When the
+new cells of a round find no free site among the cells locked in place,
+the cells within 10 to 20 um of every new or changed cell are freed and
+legalization runs again.
 
 A recovery step follows the last round. Each round's hold repair times its
 new buffers before they are placed and routed, so a buffer on a shared net

@@ -185,11 +185,13 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
 # Each round plans its edits on sign-off's own extraction of the layout
 # before it, routes again, and then swaps threshold voltages on the
 # extraction of its own routed result. A round repairs what the round before
-# left over its margins: the first the routed base, the later ones mostly
-# the stages whose new wire ran long. With the current script the second
-# round's layout passed sign-off's slack, slew and clock checks, and the
-# third clears the stages still over the ECO's own margins (run top_replay).
-TOP_ECO_ROUNDS     := 1 2 3
+# left over its margins: the first the routed base, the second mostly the
+# stages whose new wire ran long. On the layout of 8a36af5 the second
+# round's result missed sign-off only on input port nets and one path from
+# an input port, which the recovery step below repairs, and held hold at
+# FF by +3.9 ps (run top_feeder_eco2). A third round there stopped the
+# ECO's own hold margin with 84 more buffers and was not needed.
+TOP_ECO_ROUNDS     := 1 2
 # (numbered from 1 without gaps; round k reads round k-1)
 TOP_ECO_LAST       := $(lastword $(TOP_ECO_ROUNDS))
 TOP_ECO_EXTRACTION := build/signoff/eco_round

@@ -18,66 +18,57 @@ gather and the register port.
 
 The picture is the routed tile of run tile_repair (runs/README.rst, section
 2.31), from `make signoff` at 855c995, M4 in green and M5 in red, with its
-pins on the west edge. `runs/vieste_bf_route.png` is the routed top of run
-top_make_flathold at b90559e, before the RTL repairs.
+pins on the west edge. `runs/vieste_bf_route.png` is the top after its
+second ECO round (run top_feeder_eco2, layout started at 8a36af5), with the
+top's own cells coloured by unit.
 
 ## Status
 
 The RTL was repaired at 3d5ecf1, with follow-ups that change no function
-(131eaf6, 855c995, 4b434ac). A new selection now applies from the next
-symbol in every subband layout, every close updates the history (there are
-no discard closes), the subband value enters the history as S >> 3 exactly
-with E' limited to 2^32 - 1, and `core_rst_n` gates `smp_tready`,
-`wt_ready` and `bm_tvalid` at the ports. A subcarrier waits, where it must,
-before its beat 0 is accepted and never after, so the latency limit holds
-for every subcarrier (Vieste-BF interface datasheet, sections 5.2, 5.4 and
-7.2). The testbench, now of eleven runs, tests each repair, every run
-passes, and each new test was seen to fail on the RTL before the repairs
-(runs/README.rst, section 2.31). The hand-off now writes each level's
-constraints from a timing run of each mode, and they read alone in
-OpenSTA (`make handoff-vbf_tile` on run tile_repair: every endpoint's slack
-agrees, 27,385 figures in func and 1,064 in shift; the top's hand-off waits
-for its ECO). CI also checks the top's floorplan, which found `smp_tuser` off
-the south edge in the earlier layouts; the pin script now places it there.
+(131eaf6, 855c995, 4b434ac). A new selection applies from the next symbol
+in every subband layout, every close updates the history, the subband value
+enters the history as S >> 3 exactly with E' limited to 2^32 - 1, and
+`core_rst_n` gates `smp_tready`, `wt_ready` and `bm_tvalid` at the ports.
+A subcarrier waits, where it must, before its beat 0 is accepted and never
+after. 06cbea2 repairs two more faults of the feeder: closes keep 64 cycles
+between the reloads of the tiles' held sums, whatever pauses the input
+makes inside a closing subcarrier, and the first start of symbol after a
+reset that ends on beat 0 no longer lets the next beat 0 in at once
+(Vieste-BF interface datasheet, sections 5.2 and 7.2). The testbench, now
+of twelve runs, tests each repair, every run passes, and each new test was
+seen to fail on the RTL before its repair (runs/README.rst, sections 2.31
+and 2.33). f4fe244 moves one assignment below the declaration it reads, for
+Icarus, without a change of function. The hand-off writes each level's
+constraints from a timing run of each mode, and they read alone in OpenSTA
+(`make handoff-vbf_tile` on run tile_repair; the top's hand-off waits for
+its sign-off).
 
-**The repaired tile is signed off; the repaired top is not yet.**
-`make signoff` at 855c995 rebuilt the tile and the top through routing on
-an empty build folder, and the tile's full sign-off run with `--record` in
-`make signoff` at b259bb7 gave SIGNOFF PASS on that layout (run
-tile_repair_record, runs/README.rst, section 2.32): setup +94.9 ps at SS,
-hold +9.9 ps at FF, IR drop 0.125%, 6.35 mW, figures recorded in
-runs/signoff.csv. The target script on the layouts of 855c995 missed the
-placed top's fanout by one (17 inputs on two index flops of the feeder),
-and 4b434ac removes that load, so the top was laid out again from
-synthesis by `make signoff` at 4b434ac (run top_repair). The tile's RTL did
-not change, so its layout stands. The new top places with a fanout of 16
-at most and routes with no overflow and no violation. Before its ECO it
-gives setup +6.7 ps at SS and misses hold at FF by up to 2.5 ps on 21
-endpoints, slew on 84 pins (448 ps on scan enable pins of the gather) and
-clock pin slew at TT on 31 pins (82.1 ps), which the ECO rounds repair. The
-scan shift simulation passes on every chain of both levels of that routed
-base, the top's 37 with the tile's netlist in every tile.
+**The tile is signed off; the top is not.** The tile's layout (run
+tile_repair, 855c995) stands, because its RTL has not changed since; its
+sign-off with `--record` gave SIGNOFF PASS at b259bb7 (run
+tile_repair_record): setup +94.9 ps at SS, hold +9.9 ps at FF, IR drop
+0.125%, 6.35 mW.
 
-The ECO's first round routed clean and left hold at -32.6 ps at FF for the
-next round (run top_repair_eco1). Its second round met two faults of the
-ECO script, both repaired: f97377e (a step that stopped on a clock gate)
-and a2270bc (a clock leaf is no longer raised onto a clock gate's output,
-which had cost 2,582 hold buffers). Round 2 ended with hold -4.6 ps at FF and round 3 with
-setup +5.8 ps and hold -10.9 ps (runs top_repair_eco2 and top_repair_eco3),
-the misses all on the weight port: 45 of the 48 hold endpoints are D pins
-of its port registers behind `wt_data` and `wt_addr`, on a gated clock that
-reads up to 45 ps late against the mean that their budgets count from, and
-the recovery step read setup -9.7 ps at SS into `word_count[8]` behind
-`wt_valid`. The recovery step, the views, the top's sign-off and the
-project's own checks on the top (targets on the routed top, scan shift
-simulation, flat timing, hand-off) had not finished when this status was
-written, and the top's sign-off of this layout is expected to fail on
-slack. The worst paths show why: bay 0's clock runs through two stages
-whose delay is wire (66 ps each at FF, 75 ps at SS), so its registers,
-balanced at SS, read late at FF, and the weight port's gate, an ICGx2,
-drives seven loads after the ECO's leaf copies. The repair is in the clock
-tree step and the ECO's leaf copy, and it reruns the top from its clock
-tree step (runs/README.rst, section 2.32).
+The top was laid out again from synthesis on the RTL of 06cbea2 with the
+flow of 8a36af5, whose clock tree step puts repeaters at the bay edges of
+the trunk, balances the bays on both corners and keeps the SRAM clock
+buffers off the delay chains (runs/README.rst, section 2.33). It places
+with a fanout of 16 at most, routes with no overflow and no violation, and
+reads setup -30.1 ps at SS and hold -16.5 ps at FF before its ECO. After
+two ECO rounds, `signoff run` on that layout at ee39dde (run
+top_feeder_r2_signoff) gave SIGNOFF FAIL with 26 checks passed: setup
+-1.9 ps at SS on one path from `smp_tuser` to a clock gate's enable, slew
+376.7 and 353.6 ps against 320 on the nets of two `scan_in` ports, the
+tile's report older than the feeder's RTL (the levels check), and the
+record of the figures. Hold at FF (+3.9 ps), clocks, equivalence with the
+committed RTL, DRC, LVS, gate-level simulation, power (106.1 mW) and IR
+drop (2.26% against 2.5%) pass, and the scan shift simulation passes on
+every chain of both levels of that layout. The ECO's recovery step, which
+buffers the port nets and treats the port path, was started on that layout
+and had not finished when this status was written, so the top's sign-off
+with `--record`, targets on the routed top, flat timing and the top's
+hand-off have not been run on it. A third ECO round stopped in
+legalization, which ee39dde repairs, and the flow now runs two rounds.
 
 The figures of the layouts of `make signoff` at b90559e, which gave SIGNOFF
 PASS at both levels, describe the RTL before the repairs and are kept in
@@ -85,13 +76,9 @@ runs/README.rst (sections 2.29 and 2.30). The targets table gives them only
 where no run of the repaired RTL has measured the figure yet, and says so.
 
 Open items stand in signoff/pending: the top's utilization at the
-floorplan (31.8% against 52 +- 3), the hold buffers of both levels' clock
-tree stages (counted on the repaired layouts), and the tiles' clock pin
-slew against the views, whose row still gives the figures of the layouts
-before the repairs. The top's global routing, which earlier layouts left with a few
-gcells over by one track, ended with no overflow on both layouts of the
-repaired RTL (runs top_repair_base and top_repair), and its row is
-removed.
+floorplan (31.9% against 52 +- 3), the hold buffers of both levels' clock
+tree stages, and the tiles' clock pin slew against the views, whose row
+still gives the figures of the layouts before the repairs.
 
 ## Targets
 
@@ -100,26 +87,26 @@ results. Figures come from the runs named, at the commit named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | signoff bench in make ci, c436f75 |
-| Latency, every full-rate subcarrier with bm_tready at 1 | at most 44 cycles (target 36) | 28 cycles (27 without a weight write) | signoff bench in make ci, c436f75 |
-| Bench, eleven runs | BENCH PASS | all pass | signoff bench in make ci, c436f75 |
-| Coverage | 90% lines and branches | top 99.9% lines, 99.6% branches; tile 100% and 100% | signoff coverage in make ci, c436f75 |
-| Mutants | 26 of 30, 14 of 20 | top 30 of 30, 20 of 20; tile 30 of 30, 20 of 20 | signoff mutants in make ci, c436f75 |
+| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | signoff bench in run top_feeder_r2_signoff, ee39dde |
+| Latency, every full-rate subcarrier with bm_tready at 1 | at most 44 cycles (target 36) | 28 cycles (27 without a weight write) | signoff bench in run top_feeder_r2_signoff, ee39dde |
+| Bench, twelve runs | BENCH PASS | all pass | signoff bench in run top_feeder_r2_signoff, ee39dde |
+| Coverage | 90% lines and branches | top 99.9% lines, 99.6% branches; tile 100% and 100% | signoff coverage in run top_feeder_r2_signoff, ee39dde; tile in make ci, c436f75 |
+| Mutants | 26 of 30, 14 of 20 | top 30 of 30, 20 of 20; tile 30 of 30, 20 of 20 | signoff mutants in run top_feeder_r2_signoff, ee39dde; tile in make ci, c436f75 |
 | Tile cells | estimate 27,000 | 19,822 synthesized logic cells, 23,636 placed | signoff tile_repair, 855c995 |
 | Tile setup and hold, routed | at least 0 | +94.9 ps SS, +9.9 ps FF | signoff tile_repair, 855c995 |
 | Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.125%; 6.35 mW at TT | signoff tile_repair, 855c995 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, figures recorded | signoff tile_repair_record (layout of tile_repair), b259bb7 |
 | Stage balance, tile | 650 to 950 ps per stage | placed MUL 726, ACC 714, RND 710, SQR 697, NRG 746 ps; routed 738, 721, 709, 693, 753 ps | targets.py on tile_repair, 855c995 |
-| Fanout, synthesized | at most 16 sinks | tile 15; top 15 | targets.py in make ci, c436f75 |
-| Fanout, placed | at most 16 sinks | tile 16; top 16 (17 on the top of 855c995) | targets.py on tile_repair, 855c995, and on the placed top of top_repair, 4b434ac |
-| Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.8% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.3% placed, 48.7% routed | targets.py on tile_repair and top_repair_base, 855c995 |
-| SLVT share | at most 28% | tile 0.4% routed; top 8.2% on the routed base | targets.py on tile_repair and top_repair_base, 855c995 |
-| Top setup and hold, routed base | at least 0 | setup +6.7 ps SS; hold -2.5 ps FF on 21 endpoints (the ECO repairs them) | signoff slack, top_repair, 4b434ac |
-| Top sign-off | SIGNOFF PASS | not yet run on the repaired RTL; SIGNOFF PASS before the repairs | make signoff at b90559e, top_make_flathold |
-| Top IR drop, power | 2.5% per rail; none | 1.90% and 105.5 mW at TT, before the repairs | make signoff at b90559e, top_make_flathold |
+| Fanout, synthesized | at most 16 sinks | tile 15; top 15 | targets.py on the synthesis of 8a36af5 |
+| Fanout, placed | at most 16 sinks | tile 16; top 16 | targets.py on tile_repair, 855c995, and on the placed top of top_feeder, 8a36af5 |
+| Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.9% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.4% placed, 48.4% routed | targets.py on tile_repair, 855c995, and top_feeder, 8a36af5 |
+| SLVT share | at most 28% | tile 0.4% routed; top 7.8% on the routed base | targets.py on tile_repair, 855c995, and top_feeder, 8a36af5 |
+| Top setup and hold | at least 0 | routed base setup -30.1 ps SS, hold -16.5 ps FF; after two ECO rounds setup -1.9 ps SS (one path from an input port), hold +3.9 ps FF | ECO round 1 of top_feeder, 8a36af5; signoff top_feeder_r2_signoff, ee39dde |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL after two ECO rounds: slack, slew on two scan_in port nets, levels, record; 26 checks pass; the recovery step and a recorded run remain | signoff top_feeder_r2_signoff, ee39dde |
+| Top IR drop, power | 2.5% per rail; none | 2.26% and 106.1 mW at TT | signoff top_feeder_r2_signoff, ee39dde |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +25.0 ps SS, hold +4.0 ps FF, before the repairs | make flat-sta at b90559e |
-| Scan shift simulation | every chain shifts | tile 4 chains of 561; top 37 chains with the tile's netlist in every tile, no mismatch | make scan-sim on tile_repair (855c995) and on the routed base of top_repair (4b434ac) |
-| Top floorplan settings | pin edges, macro order and orientation, channels at most 10 um, keep-outs, layers to M7 | all pass but utilization | floorplan check in make ci, c436f75 |
+| Scan shift simulation | every chain shifts | tile 4 chains of 561; top 37 chains with the tile's netlist in every tile, no mismatch | make scan-sim on tile_repair (855c995) and on round 2 of top_feeder (8a36af5) |
+| Top floorplan settings | pin edges, macro order and orientation, channels at most 10 um, keep-outs, layers to M7 | all pass but utilization | make top-check, f4fe244 |
 
 ## Use
 
@@ -147,14 +134,14 @@ Other targets are these.
 | `make power-estimate` | Power from the workload on the synthesized netlists |
 | `make flat-sta` | Timing across both levels with each tile's parasitics |
 | `make top-final` | Takes the top through clock tree and routing to GDS |
-| `make top-eco` | Repairs the routed top on its sign-off extraction in three rounds, each a stage of its own followed by Vt swaps, then a recovery step that also reads flat timing at FF (84 minutes for the first round of run top_repair_eco1 on 14 threads, most of it detailed routing) |
+| `make top-eco` | Repairs the routed top on its sign-off extraction in two rounds, each a stage of its own followed by Vt swaps, then a recovery step that also reads flat timing at FF (81 minutes for the second round of run top_feeder_eco2 on 14 threads, most of it detailed routing) |
 | `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
 | `make top-check` | Builds the top's floorplan (estimated tile views by default) and checks its settings |
 | `make handoff` | Collects GDS, LEF, Liberty, netlist and SPEF of both levels, and writes their SDC from a timing run of each mode that must read back alone |
 | `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks; `SIGNOFF_FLAGS=--record` records the levels' figures after a change that moves them |
 
 The reference model `model/vbf_model.py` is a bit-exact transaction model of
-the block. `python3 model/gen_cases.py` writes the eleven bench cases into
+the block. `python3 model/gen_cases.py` writes the twelve bench cases into
 `tests/cases`, which are committed with it.
 
 ## Tools
