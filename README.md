@@ -47,7 +47,9 @@ its sign-off).
 tile_repair, 855c995) stands, because its RTL has not changed since; its
 sign-off with `--record` gave SIGNOFF PASS at b259bb7 (run
 tile_repair_record): setup +94.9 ps at SS, hold +9.9 ps at FF, IR drop
-0.125%, 6.35 mW.
+0.125%, 6.35 mW. Run again with `--record` at ee39dde, after the feeder's
+change, it gave SIGNOFF PASS on 26 checks with the same figures (run
+tile_feeder_record), which the top's levels check reads.
 
 The top was laid out again from synthesis on the RTL of 06cbea2 with the
 flow of 8a36af5, whose clock tree step puts repeaters at the bay edges of
@@ -95,7 +97,7 @@ results. Figures come from the runs named, at the commit named.
 | Tile cells | estimate 27,000 | 19,822 synthesized logic cells, 23,636 placed | signoff tile_repair, 855c995 |
 | Tile setup and hold, routed | at least 0 | +94.9 ps SS, +9.9 ps FF | signoff tile_repair, 855c995 |
 | Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.125%; 6.35 mW at TT | signoff tile_repair, 855c995 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, figures recorded | signoff tile_repair_record (layout of tile_repair), b259bb7 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, figures recorded | signoff tile_feeder_record (layout of tile_repair), ee39dde |
 | Stage balance, tile | 650 to 950 ps per stage | placed MUL 726, ACC 714, RND 710, SQR 697, NRG 746 ps; routed 738, 721, 709, 693, 753 ps | targets.py on tile_repair, 855c995 |
 | Fanout, synthesized | at most 16 sinks | tile 15; top 15 | targets.py on the synthesis of 8a36af5 |
 | Fanout, placed | at most 16 sinks | tile 16; top 16 | targets.py on tile_repair, 855c995, and on the placed top of top_feeder, 8a36af5 |
