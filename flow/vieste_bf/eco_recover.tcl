@@ -77,10 +77,15 @@ utl::info FLW 985 "Hold slack of [dict size $hold] endpoints from $sessions sign
 # Plan
 # ----------------------------------------------------------------------------
 
-# The room of a hold buffer is the least hold slack of the endpoints that it
+# The room of a cell is the least hold slack of the endpoints that it
 # reaches through logic, in any mode and corner
 proc vbf_room {name} {
-  set queue [list [[[$::block findInst $name] findITerm Y] getNet]]
+  set queue {}
+  foreach output [[$::block findInst $name] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend queue [$output getNet]
+    }
+  }
   set seen {}
   set room ""
   while {[llength $queue]} {
@@ -126,22 +131,35 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
                 -slack_max $setup_target] {
   set arrivals {}
   set buffers {}
+  set cells {}
+  set last 0.0
   foreach point [get_property $path points] {
     set pin [get_full_name [get_property $point pin]]
     set arrival [get_property $point arrival]
     dict set arrivals $pin $arrival
     if {[regexp {^(hold[0-9]+)/Y$} $pin -> name] && [dict exists $arrivals $name/A]} {
       lappend buffers [list $name [expr {$arrival - [dict get $arrivals $name/A]}]]
+    } else {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![$master isSequential]} {
+          lappend cells [list [[$iterm getInst] getName] [expr {$arrival - $last}]]
+        }
+      }
     }
+    set last $arrival
   }
-  lappend plans [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $buffers]
+  lappend plans [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $buffers $cells \
+    [get_property $path endpoint]]
 }
 
 set rooms {}
 set chosen {}
 set short 0
+set slow_plans {}
 foreach plan $plans {
-  lassign $plan end slack buffers
+  lassign $plan end slack buffers cells pin
   set taken {}
   set gain 0.0
   foreach buffer $buffers {
@@ -175,9 +193,60 @@ foreach plan $plans {
     $end $slack [llength $buffers] [llength $taken] $gain \
     [join [lmap name $taken { format "%s %.1f ps hold" $name [dict get $rooms $name] }] ", "]]
   if {$slack + $gain < $setup_target} {
+    lappend slow_plans [list $end $cells $pin]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps on the paths left short
+# ----------------------------------------------------------------------------
+
+# A logic cell of a path still under the target goes to its SLVT twin where
+# its room keeps the hold margin after 30% of its SS delay, which exceeds
+# what the swap takes off its delay at FF. The gating check of
+# u_feeder.u_select_gate read -1.9 ps at SS from smp_tuser with both of
+# its hold buffers needed for hold elsewhere (run top_feeder_r2_signoff).
+set swaps {}
+foreach plan $slow_plans {
+  lassign $plan end cells
+  set count 0
+  foreach cell $cells {
+    lassign $cell name delay
+    if {[dict exists $swaps $name] || [dict exists $chosen $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} {
+      continue
+    }
+    if {![dict exists $rooms $name]} {
+      dict set rooms $name [vbf_room $name]
+    }
+    set room [dict get $rooms $name]
+    if {$room eq "" || $room - 0.3 * $delay < $hold_margin} {
+      continue
+    }
+    dict set swaps $name $master
+    incr count
+  }
+  utl::info FLW 996 "$end: $count cells of the path to SLVT."
+}
+dict for {name master} $swaps {
+  [$block findInst $name] swapMaster $master
+}
+foreach plan $slow_plans {
+  lassign $plan end cells pin
+  set slack [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+  utl::info FLW 997 [format "%s: setup %.1f ps after the swaps." $end $slack]
+  if {$slack < $setup_target} {
     incr short
   }
 }
+vbf_slack_line "After the swaps"
 
 # ----------------------------------------------------------------------------
 # Input port nets

@@ -238,6 +238,8 @@ $(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round))))
 # its port, since the rounds leave port nets alone. An endpoint behind a
 # tile output under 10 ps of hold in flat timing at FF gets a buffer beside
 # its pin, since the tile's Liberty model gives each output its late delay.
+# A logic cell on a path still under 10 ps of setup goes to SLVT where the
+# hold slack of every endpoint behind it allows.
 # The timing tables come from a sign-off extraction of the last round
 # after its swaps, and the step ends with the rounds' own threshold-voltage
 # swaps on the extraction of its routed result.
