@@ -84,11 +84,6 @@ foreach tile $tiles {
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the mean arrival of the built tree
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
 dict for {level path} $spef {
   puts "Parasitics of the $level: $path"
 }
@@ -100,6 +95,14 @@ if {[dict exists $spef tile]} {
     read_spef -path $tile [dict get $spef tile]
   }
 }
+
+# The port budgets count from the mean arrival of the built tree. The
+# constraints are read after the parasitics, because the register nearest
+# the mean is chosen on the timing at hand when they are read.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
