@@ -825,7 +825,10 @@ extraction of the last round after its swaps. A hold buffer on a path with
 under 10 ps of setup slack at SS is taken out when the sign-off hold slack
 of every endpoint that it reaches, in both modes and at SS, TT and FF, stays
 10 ps or more after the buffer's SS delay, counted for all the buffers taken
-from that path. The rounds leave every net with a port alone, so the step
+from that path. A logic cell on a path still under 10 ps goes to its SLVT
+twin where the hold slack of every endpoint that it reaches keeps 10 ps
+after 30% of the cell's SS delay, which exceeds what the swap takes off its
+delay at FF. The rounds leave every net with a port alone, so the step
 also gives an input port's net that brings a cell pin over 290 ps at SS a
 buffer at the nearest point of a row to the port.
 
@@ -843,6 +846,14 @@ detail-routed again, as in the rounds, because routing over the kept wires
 stopped on a pin that no edit had touched. The threshold-voltage step of
 the rounds follows. The step's result is the layout that sign-off and the
 hand-off read.
+
+The rounds and the threshold-voltage step read the constraints before the
+extraction, so their port budgets count from a register that was chosen as
+nearest the mean clock arrival on timing without wire. On the second
+round's layout they read the path from ``smp_tuser`` to the enable of
+``u_feeder.u_select_gate`` at +6.9 ps and the worst hold at -4.2 ps, where
+sign-off reads -1.9 ps at SS and +3.9 ps at FF. The recovery step reads the
+extraction first, as sign-off does, and its setup slack equals sign-off's.
 
 9 Power grid and IR drop
 ========================
