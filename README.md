@@ -18,9 +18,9 @@ gather and the register port.
 
 The picture is the routed tile of run tile_repair (runs/README.rst, section
 2.31), from `make signoff` at 855c995, M4 in green and M5 in red, with its
-pins on the west edge. `runs/vieste_bf_route.png` is the top after its
-second ECO round (run top_feeder_eco2, layout started at 8a36af5), with the
-top's own cells coloured by unit.
+pins on the west edge. `runs/vieste_bf_route.png` is the top that sign-off
+passes (run top_feeder_signoff, layout started at 8a36af5), with the top's
+own cells coloured by unit.
 
 ## Status
 
@@ -40,37 +40,44 @@ seen to fail on the RTL before its repair (runs/README.rst, sections 2.31
 and 2.33). f4fe244 moves one assignment below the declaration it reads, for
 Icarus, without a change of function. The hand-off writes each level's
 constraints from a timing run of each mode, and they read alone in OpenSTA
-(`make handoff-vbf_tile` on run tile_repair; the top's hand-off waits for
-its sign-off).
+(`make handoff-vbf_tile` on run tile_repair, `make handoff-vieste_bf` on
+run top_feeder_signoff).
 
-**The tile is signed off; the top is not.** The tile's layout (run
-tile_repair, 855c995) stands, because its RTL has not changed since; its
-sign-off with `--record` gave SIGNOFF PASS at b259bb7 (run
-tile_repair_record): setup +94.9 ps at SS, hold +9.9 ps at FF, IR drop
-0.125%, 6.35 mW. Run again with `--record` at ee39dde, after the feeder's
-change, it gave SIGNOFF PASS on 26 checks with the same figures (run
-tile_feeder_record), which the top's levels check reads.
+**Both levels give SIGNOFF PASS on their current layouts**, which were
+built stage by stage rather than by one `make signoff` (below). The
+tile's layout (run tile_repair, 855c995) stands, because its RTL has not
+changed since. Its sign-off with
+`--record` at ee39dde, after the feeder's change, gave SIGNOFF PASS on 26
+checks (run tile_feeder_record): setup +94.9 ps at SS, hold +9.9 ps at FF,
+IR drop 0.125%, 6.35 mW.
 
 The top was laid out again from synthesis on the RTL of 06cbea2 with the
 flow of 8a36af5, whose clock tree step puts repeaters at the bay edges of
 the trunk, balances the bays on both corners and keeps the SRAM clock
-buffers off the delay chains (runs/README.rst, section 2.33). It places
-with a fanout of 16 at most, routes with no overflow and no violation, and
-reads setup -30.1 ps at SS and hold -16.5 ps at FF before its ECO. After
-two ECO rounds, `signoff run` on that layout at ee39dde (run
-top_feeder_r2_signoff) gave SIGNOFF FAIL with 26 checks passed: setup
--1.9 ps at SS on one path from `smp_tuser` to a clock gate's enable, slew
-376.7 and 353.6 ps against 320 on the nets of two `scan_in` ports, the
-tile's report older than the feeder's RTL (the levels check), and the
-record of the figures. Hold at FF (+3.9 ps), clocks, equivalence with the
-committed RTL, DRC, LVS, gate-level simulation, power (106.1 mW) and IR
-drop (2.26% against 2.5%) pass, and the scan shift simulation passes on
-every chain of both levels of that layout. The ECO's recovery step, which
-buffers the port nets and treats the port path, was started on that layout
-and had not finished when this status was written, so the top's sign-off
-with `--record`, targets on the routed top, flat timing and the top's
-hand-off have not been run on it. A third ECO round stopped in
-legalization, which ee39dde repairs, and the flow now runs two rounds.
+buffers off the delay chains. It places with a fanout of 16 at most, routes
+with no overflow and no violation, and read setup -30.1 ps at SS and hold
+-16.5 ps at FF before its ECO. Two ECO rounds and the recovery step of
+`make top-eco` followed. The recovery step, with the flat timing script of
+7b46592, buffered four `scan_in` port nets and swapped 24 cells of nine
+paths under 10 ps to SLVT (runs/README.rst, section 2.34). `signoff run
+--record` on its result at 7b46592 (run top_feeder_signoff) gave SIGNOFF
+PASS on 29 checks: setup +8.7 ps at SS, hold +3.6 ps at FF, port skew 27.4
+ps, IR drop 2.26% against the top's 2.5%, 106.1 mW. Flat timing of both
+levels (+11.5 ps at SS, +3.6 ps at FF) and the scan shift simulation pass
+on that layout, and the targets script meets every target there but the
+top's utilization at the floorplan.
+
+The top's layout was not rebuilt by one `make signoff` from a clean
+checkout. Its rounds ran at 8a36af5, and the later changes to the files
+that make reads for them (f4fe244 in the feeder's RTL, with no change of
+function, and the legalization fallback of ee39dde, which the rounds did
+not reach) were held back with `make -o` on those stamps. The rounds' own
+sessions read the constraints before the extraction, so they judged port
+paths against a reference register chosen without wire (Vieste-BF
+specification, section 8.6). That order is kept, since changing it reruns
+the rounds, and the step after them reads as sign-off does. A run of `make
+signoff` from a clean checkout, which would sign both levels off in one
+run, is still to be made.
 
 The figures of the layouts of `make signoff` at b90559e, which gave SIGNOFF
 PASS at both levels, describe the RTL before the repairs and are kept in
@@ -79,8 +86,8 @@ where no run of the repaired RTL has measured the figure yet, and says so.
 
 Open items stand in signoff/pending: the top's utilization at the
 floorplan (31.9% against 52 +- 3), the hold buffers of both levels' clock
-tree stages, and the tiles' clock pin slew against the views, whose row
-still gives the figures of the layouts before the repairs.
+tree stages, and the tiles' clock pin slew against the views (21.2 to 65.2
+ps at SS on this layout, against 40 ps in the views).
 
 ## Targets
 
@@ -89,11 +96,11 @@ results. Figures come from the runs named, at the commit named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | signoff bench in run top_feeder_r2_signoff, ee39dde |
-| Latency, every full-rate subcarrier with bm_tready at 1 | at most 44 cycles (target 36) | 28 cycles (27 without a weight write) | signoff bench in run top_feeder_r2_signoff, ee39dde |
-| Bench, twelve runs | BENCH PASS | all pass | signoff bench in run top_feeder_r2_signoff, ee39dde |
-| Coverage | 90% lines and branches | top 99.9% lines, 99.6% branches; tile 100% and 100% | signoff coverage in run top_feeder_r2_signoff, ee39dde; tile in make ci, c436f75 |
-| Mutants | 26 of 30, 14 of 20 | top 30 of 30, 20 of 20; tile 30 of 30, 20 of 20 | signoff mutants in run top_feeder_r2_signoff, ee39dde; tile in make ci, c436f75 |
+| Throughput | at least 44.7 M subcarriers/s | 62.5 M/s | signoff bench in run top_feeder_signoff, 7b46592 |
+| Latency, every full-rate subcarrier with bm_tready at 1 | at most 44 cycles (target 36) | 28 cycles (27 without a weight write) | signoff bench in run top_feeder_signoff, 7b46592 |
+| Bench, twelve runs | BENCH PASS | all pass | signoff bench in run top_feeder_signoff, 7b46592 |
+| Coverage | 90% lines and branches | top 99.9% lines, 99.6% branches; tile 100% and 100% | signoff coverage in run top_feeder_signoff, 7b46592; tile in make ci, c436f75 |
+| Mutants | 26 of 30, 14 of 20 | top 30 of 30, 20 of 20; tile 30 of 30, 20 of 20 | signoff mutants in run top_feeder_signoff, 7b46592; tile in make ci, c436f75 |
 | Tile cells | estimate 27,000 | 19,822 synthesized logic cells, 23,636 placed | signoff tile_repair, 855c995 |
 | Tile setup and hold, routed | at least 0 | +94.9 ps SS, +9.9 ps FF | signoff tile_repair, 855c995 |
 | Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.125%; 6.35 mW at TT | signoff tile_repair, 855c995 |
@@ -101,13 +108,13 @@ results. Figures come from the runs named, at the commit named.
 | Stage balance, tile | 650 to 950 ps per stage | placed MUL 726, ACC 714, RND 710, SQR 697, NRG 746 ps; routed 738, 721, 709, 693, 753 ps | targets.py on tile_repair, 855c995 |
 | Fanout, synthesized | at most 16 sinks | tile 15; top 15 | targets.py on the synthesis of 8a36af5 |
 | Fanout, placed | at most 16 sinks | tile 16; top 16 | targets.py on tile_repair, 855c995, and on the placed top of top_feeder, 8a36af5 |
-| Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.9% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.4% placed, 48.4% routed | targets.py on tile_repair, 855c995, and top_feeder, 8a36af5 |
-| SLVT share | at most 28% | tile 0.4% routed; top 7.8% on the routed base | targets.py on tile_repair, 855c995, and top_feeder, 8a36af5 |
-| Top setup and hold | at least 0 | routed base setup -30.1 ps SS, hold -16.5 ps FF; after two ECO rounds setup -1.9 ps SS (one path from an input port), hold +3.9 ps FF | ECO round 1 of top_feeder, 8a36af5; signoff top_feeder_r2_signoff, ee39dde |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL after two ECO rounds: slack, slew on two scan_in port nets, levels, record; 26 checks pass; the recovery step and a recorded run remain | signoff top_feeder_r2_signoff, ee39dde |
-| Top IR drop, power | 2.5% per rail; none | 2.26% and 106.1 mW at TT | signoff top_feeder_r2_signoff, ee39dde |
-| Flat timing, both levels | slack at least 0; slew 320 ps | setup +25.0 ps SS, hold +4.0 ps FF, before the repairs | make flat-sta at b90559e |
-| Scan shift simulation | every chain shifts | tile 4 chains of 561; top 37 chains with the tile's netlist in every tile, no mismatch | make scan-sim on tile_repair (855c995) and on round 2 of top_feeder (8a36af5) |
+| Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.9% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.4% placed, 51.4% after the ECO | targets.py on tile_repair, 855c995, and on top_feeder, 8a36af5, with the ECO result of top_feeder_signoff, 7b46592 |
+| SLVT share | at most 28% | tile 0.4% routed; top 7.7% after the ECO | targets.py on tile_repair, 855c995, and top_feeder_signoff, 7b46592 |
+| Top setup and hold | at least 0 | +8.7 ps SS, +3.6 ps FF after two ECO rounds and the recovery step; routed base -30.1 ps SS, -16.5 ps FF | signoff top_feeder_signoff, 7b46592; ECO round 1 of top_feeder, 8a36af5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | signoff top_feeder_signoff, 7b46592 |
+| Top IR drop, power | 2.5% per rail; none | 2.26% (VSS) and 106.1 mW at TT | signoff top_feeder_signoff, 7b46592 |
+| Flat timing, both levels | slack at least 0; slew 320 ps | setup +11.5 ps SS, hold +3.6 ps FF, 0 pins over the slew limit | make flat-sta on top_feeder_signoff, 7b46592 |
+| Scan shift simulation | every chain shifts | tile 4 chains of 561; top 37 chains with the tile's netlist in every tile, no mismatch | make scan-sim on tile_repair (855c995) and on top_feeder_signoff, 7b46592 |
 | Top floorplan settings | pin edges, macro order and orientation, channels at most 10 um, keep-outs, layers to M7 | all pass but utilization | make top-check, f4fe244 |
 
 ## Use
@@ -117,8 +124,8 @@ runs the sign-off command's lock, design, bench, mutant and coverage checks on
 both levels, the tile's flow through global placement, the tile's floorplan
 and scan check, the early constraint checks of both levels, the top's
 floorplan on the estimated tile views with its check, the four-state
-simulation and the fanout target on the synthesized netlists. It took 23 min
-39 s on 3 threads at f97377e, at low priority beside an ECO round on 14.
+simulation and the fanout target on the synthesized netlists. It took 22 min
+22 s on 3 threads at 7b46592, at low priority beside the top's ECO on 14.
 
 Other targets are these.
 
