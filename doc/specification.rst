@@ -428,6 +428,12 @@ DFFHQx4, which has no scan twin. Each tile's four chains are balanced to
 within one flop, and the top balances its four ``core_clk`` chains the
 same way.
 
+Every scan input port drives a BUFx2 beside its pin and nothing else, as
+the functional inputs do. The top's own chains get theirs when they are
+stitched. The tiles' chains are wired in the RTL from the west edge to
+tiles up to 190 um away, and get theirs after global placement, ahead of
+the repeaters on the wire, so that the long wire has a cell as its driver.
+
 6 Weight memory and swap
 ========================
 

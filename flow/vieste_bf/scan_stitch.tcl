@@ -130,4 +130,37 @@ dict for {clock chains} $domains {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Port buffers of the tile chains
+# ----------------------------------------------------------------------------
+
+# The RTL wires each tile chain's scan input from the west edge to a tile up
+# to 190 um away, and the flow's port buffering leaves these ports out. Each
+# gets a buffer beside its pin, as every other input has, ahead of the
+# repeaters that placement has put on its wire. The long wire then has a
+# cell as its driver, which the ECO rounds repeat bay by bay where it runs
+# over the slew margin. The rounds leave nets with a port alone, and a
+# buffer at the port after routing leaves the wire too long.
+set stitched [concat {*}[dict values $domains]]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain] || $chain in $stitched} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [scan_loads $net]]} {
+    utl::error FLW 907 "Scan input port [$bterm getName] drives nothing."
+  }
+  set out [odb::dbNet_create $block "[scan_plain [$bterm getName]]_buffered"]
+  foreach iterm [scan_loads $net] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  set inst [scan_new_buffer "[scan_plain [$bterm getName]]_buffer" BUFx2_ASAP7_75t_L $bterm]
+  [scan_pin_input $inst] connect $net
+  [scan_pin_output $inst] connect $out
+  incr buffered
+}
+utl::info FLW 906 "Tile chains: $buffered scan input ports buffered beside their pins."
+
 top_write_chains $::env(RESULTS_DIR)/scan_chains.txt $::env(VBF_TILE_VIEWS)/scan_chains.txt
