@@ -43,10 +43,19 @@ constraints from a timing run of each mode, and they read alone in OpenSTA
 (`make handoff-vbf_tile` on run tile_repair, `make handoff-vieste_bf` on
 run top_feeder_signoff).
 
-**Both levels give SIGNOFF PASS on their current layouts**, which were
-built stage by stage rather than by one `make signoff` (below). The
-tile's layout (run tile_repair, 855c995) stands, because its RTL has not
-changed since. Its sign-off with
+**The top is not signed off by `make signoff`.** The tile gives SIGNOFF
+PASS on its layout, and the top gave SIGNOFF PASS on a layout built stage
+by stage (below). `make signoff` from a clean checkout of eaed793 failed
+the top's electrical check: `wire3022/A`, the first repeater of
+`scan_in[13]`, read 0.389 ns of slew at SS, 0.3861 at TT and 0.387 at FF
+against 0.32, and three more electrical items failed. The tile chains'
+scan inputs had no buffer at their ports, so the port drove up to 183 um
+of wire to its first repeater, on a net that the ECO rounds leave alone.
+Since 37633e5 the top's placement gives each of them a buffer beside its
+pin (runs/README.rst, section 2.35). The top with that change has been
+placed and routed globally; its ECO rounds, recovery step and sign-off
+have not run yet. The tile's layout (run tile_repair, 855c995) stands,
+because its RTL has not changed since. Its sign-off with
 `--record` at ee39dde, after the feeder's change, gave SIGNOFF PASS on 26
 checks (run tile_feeder_record): setup +94.9 ps at SS, hold +9.9 ps at FF,
 IR drop 0.125%, 6.35 mW.
@@ -67,17 +76,18 @@ levels (+11.5 ps at SS, +3.6 ps at FF) and the scan shift simulation pass
 on that layout, and the targets script meets every target there but the
 top's utilization at the floorplan.
 
-The top's layout was not rebuilt by one `make signoff` from a clean
-checkout. Its rounds ran at 8a36af5, and the later changes to the files
-that make reads for them (f4fe244 in the feeder's RTL, with no change of
-function, and the legalization fallback of ee39dde, which the rounds did
-not reach) were held back with `make -o` on those stamps. The rounds' own
-sessions read the constraints before the extraction, so they judged port
-paths against a reference register chosen without wire (Vieste-BF
-specification, section 8.6). That order is kept, since changing it reruns
-the rounds, and the step after them reads as sign-off does. A run of `make
-signoff` from a clean checkout, which would sign both levels off in one
-run, is still to be made.
+That layout was not rebuilt by one `make signoff` from a clean checkout.
+Its rounds ran at 8a36af5, and the later changes to the files that make
+reads for them (f4fe244 in the feeder's RTL, with no change of function,
+and the legalization fallback of ee39dde, which the rounds did not reach)
+were held back with `make -o` on those stamps. Its placement predates the
+port buffers of 37633e5. The rounds' own sessions read the constraints
+before the extraction, so they judged port paths against a reference
+register chosen without wire (Vieste-BF specification, section 8.6). That
+order is kept, since changing it reruns the rounds, and the step after
+them reads as sign-off does. A run of `make signoff` from a clean checkout
+of the current flow, which would sign both levels off in one run, is
+still to be made.
 
 The figures of the layouts of `make signoff` at b90559e, which gave SIGNOFF
 PASS at both levels, describe the RTL before the repairs and are kept in
@@ -111,7 +121,7 @@ results. Figures come from the runs named, at the commit named.
 | Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.9% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.4% placed, 51.4% after the ECO | targets.py on tile_repair, 855c995, and on top_feeder, 8a36af5, with the ECO result of top_feeder_signoff, 7b46592 |
 | SLVT share | at most 28% | tile 0.4% routed; top 7.7% after the ECO | targets.py on tile_repair, 855c995, and top_feeder_signoff, 7b46592 |
 | Top setup and hold | at least 0 | +8.7 ps SS, +3.6 ps FF after two ECO rounds and the recovery step; routed base -30.1 ps SS, -16.5 ps FF | signoff top_feeder_signoff, 7b46592; ECO round 1 of top_feeder, 8a36af5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | signoff top_feeder_signoff, 7b46592 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded, on the layout built stage by stage; FAIL in `make signoff` from a clean checkout (electrical, slew 0.389 ns at SS on `wire3022/A`), not run since the port buffers | signoff top_feeder_signoff, 7b46592; make signoff at eaed793 (run top_clean) |
 | Top IR drop, power | 2.5% per rail; none | 2.26% (VSS) and 106.1 mW at TT | signoff top_feeder_signoff, 7b46592 |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +11.5 ps SS, hold +3.6 ps FF, 0 pins over the slew limit | make flat-sta on top_feeder_signoff, 7b46592 |
 | Scan shift simulation | every chain shifts | tile 4 chains of 561; top 37 chains with the tile's netlist in every tile, no mismatch | make scan-sim on tile_repair (855c995) and on top_feeder_signoff, 7b46592 |
@@ -124,8 +134,8 @@ runs the sign-off command's lock, design, bench, mutant and coverage checks on
 both levels, the tile's flow through global placement, the tile's floorplan
 and scan check, the early constraint checks of both levels, the top's
 floorplan on the estimated tile views with its check, the four-state
-simulation and the fanout target on the synthesized netlists. It took 22 min
-22 s on 3 threads at 7b46592, at low priority beside the top's ECO on 14.
+simulation and the fanout target on the synthesized netlists. It took 30 min 44 s
+on 3 threads at 37633e5, at low priority beside the top's flow on 12.
 
 Other targets are these.
 
