@@ -52,9 +52,11 @@ against 0.32, and three more electrical items failed. The tile chains'
 scan inputs had no buffer at their ports, so the port drove up to 183 um
 of wire to its first repeater, on a net that the ECO rounds leave alone.
 Since 37633e5 the top's placement gives each of them a buffer beside its
-pin (runs/README.rst, section 2.35). The top with that change has been
-placed and routed globally; its ECO rounds, recovery step and sign-off
-have not run yet. The tile's layout (run tile_repair, 855c995) stands,
+pin (runs/README.rst, section 2.35). The top with that change routes clean,
+and on sign-off's extraction of its routed base, before the ECO, the
+scan input paths read 127.3 ps at most and `wire3022/A` 29 ps. That base
+has 23 other pins over 0.32 ns, all on nets that the ECO rounds repair.
+Its ECO rounds, recovery step and full sign-off have not run yet. The tile's layout (run tile_repair, 855c995) stands,
 because its RTL has not changed since. Its sign-off with
 `--record` at ee39dde, after the feeder's change, gave SIGNOFF PASS on 26
 checks (run tile_feeder_record): setup +94.9 ps at SS, hold +9.9 ps at FF,
