@@ -769,6 +769,12 @@ Port registers   A clock leaf whose port registers arrive more than 20 ps
 Clock leaves     A leaf with a clock pin over 55 ps of slew at SS gets a copy
                  of its driver, fed from the same net, for the half of its
                  pins farther from the driver.
+Port nets        An input port's net with a cell pin over 290 ps of slew at
+                 SS, or a tile input pin over 240 ps, gets a BUFx12f at the
+                 nearest point of a row to its port, which drives every
+                 load. An output port over 290 ps, or on a net with a cell
+                 pin over it, is driven by a BUFx12f placed so. The wire
+                 behind the buffer is then repeated as a long net.
 Long nets        A net with a cell pin over 290 ps of slew at SS, or a tile
                  input pin over 240 ps, is repeated bay by bay: a repeater
                  at the far edge of each bay on the way drives the wire over
@@ -818,8 +824,7 @@ The ECO runs in two rounds, each a stage of its own in a layout variant
 of its own, on the swapped layout of the round before and planned on the
 sign-off command's extraction of that layout. The first repairs the routed
 base, and the second mostly the stages whose new wire ran long. What the
-rounds leave on port nets and on paths from the ports goes to the recovery
-step below. A stopped run goes on from the last finished round. When the
+rounds leave on paths from the ports goes to the recovery step below. A stopped run goes on from the last finished round. When the
 new cells of a round find no free site among the cells locked in place,
 the cells within 10 to 20 um of every new or changed cell are freed and
 legalization runs again.
@@ -834,9 +839,9 @@ of every endpoint that it reaches, in both modes and at SS, TT and FF, stays
 from that path. A logic cell on a path still under 10 ps goes to its SLVT
 twin where the hold slack of every endpoint that it reaches keeps 10 ps
 after 30% of the cell's SS delay, which exceeds what the swap takes off its
-delay at FF. The rounds leave every net with a port alone, so the step
-also gives an input port's net that brings a cell pin over 290 ps at SS a
-buffer at the nearest point of a row to the port.
+delay at FF. An input port's net that still brings a cell pin over 290 ps
+at SS gets a buffer at the nearest point of a row to the port, as in the
+rounds.
 
 The tile's Liberty model gives each of its arcs one delay, from the tile's
 late path, so the top's hold check at FF reads the tiles' outputs late.

@@ -207,7 +207,20 @@ foreach inst [$block getInsts] {
     incr hot_tile_pins
   }
 }
-utl::info FLW 969 "Over the margins: [dict size $hot_leaves] clock leaf nets, [dict size $hot_nets] signal nets, $hot_tile_pins of them tile input pins."
+# Output ports over the margin, or on a net with a cell pin over it. Sign-off
+# sets no limit at a port, but the block beyond reads the port's slew at a
+# cell of its own.
+set hot_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[vbf_slew [get_ports [$bterm getName]]] > $slew_limit || [dict exists $hot_nets [$net getName]]} {
+    dict set hot_ports [$bterm getName] $bterm
+  }
+}
+utl::info FLW 969 "Over the margins: [dict size $hot_leaves] clock leaf nets, [dict size $hot_nets] signal nets, $hot_tile_pins of them tile input pins, [dict size $hot_ports] output ports."
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -632,6 +645,62 @@ proc vbf_edge {inst toward} {
   set bay [lindex $::bays [vbf_bay [lindex [vbf_xy [$inst findITerm A]] 0]]]
   return [expr {$toward < [lindex $bay 0] ? [lindex $bay 0] + $::dbu : [lindex $bay 1] - 2 * $::dbu}]
 }
+
+# ----------------------------------------------------------------------------
+# Port nets
+# ----------------------------------------------------------------------------
+
+# A port's net over the margins gets a buffer at the nearest point of a row
+# to its port. An input's buffer drives every load and an output's drives
+# the port, so that the wire behind it has a cell at both ends and is
+# repeated below like any other. The tile chains' scan ports are wired from
+# the west edge to tiles up to 190 um away. On the routed base of 37633e5,
+# scan_out[25] read 324 ps at its port, 165 um from its last repeater.
+proc vbf_port_xy {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set port_inputs 0
+foreach name [dict keys $hot_nets] {
+  set net [dict get $hot_nets $name]
+  set bterms [$net getBTerms]
+  if {![llength $bterms] || [vbf_driver $net] ne ""} {
+    continue
+  }
+  lassign [vbf_port_xy [lindex $bterms 0]] x y
+  set inner [vbf_buffer $net [vbf_loads $net] BUFx12f_ASAP7_75t_L $x $y]
+  dict unset hot_nets $name
+  dict set hot_nets [$inner getName] $inner
+  dict set changed $name $net
+  dict set changed [$inner getName] $inner
+  incr port_inputs
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+dict for {port bterm} $hot_ports {
+  set net [$bterm getNet]
+  set base [string map {[ _ ] {}} $port]_port
+  set suffix ""
+  for {set round 2} {[$block findInst ${base}_buffer$suffix] ne "NULL" ||
+                     [$block findNet ${base}$suffix] ne "NULL"} {incr round} {
+    set suffix _$round
+  }
+  lassign [vbf_port_xy $bterm] x y
+  lassign [vbf_snap $x $y] x y
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_buffer$suffix]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set outer [odb::dbNet_create $block ${base}$suffix]
+  $bterm disconnect
+  $bterm connect $outer
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $outer
+  dict set hot_nets [$net getName] $net
+  dict set changed [$net getName] $net
+  dict set changed [$outer getName] $outer
+}
+utl::info FLW 975 "Port nets: [expr {$port_inputs + [dict size $hot_ports]}] buffers beside their ports, $port_inputs of them on inputs."
 
 set stages $hot_nets
 foreach net [$block getNets] {

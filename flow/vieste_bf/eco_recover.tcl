@@ -252,9 +252,10 @@ vbf_slack_line "After the swaps"
 # Input port nets
 # ----------------------------------------------------------------------------
 
-# The rounds leave every net with a port alone. Such a net that brings a
-# cell pin over 290 ps at SS gets a buffer at the nearest point of a row to
-# its port, which drives all its loads. After the top was routed again,
+# An input port's net that still brings a cell pin over 290 ps at SS after
+# the rounds gets a buffer at the nearest point of a row to its port, which
+# drives all its loads. The rounds buffer such a port only from the
+# extraction before their own routing, and after the top was routed again,
 # scan_in[23] ran 165 um from the west edge to its first buffer and read
 # 340 ps there against the Liberty's 320 (run top_make_recover).
 set dbu [$block getDbUnitsPerMicron]

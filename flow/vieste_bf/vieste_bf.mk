@@ -186,7 +186,9 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
 # before it, routes again, and then swaps threshold voltages on the
 # extraction of its own routed result. A round repairs what the round before
 # left over its margins: the first the routed base, the second mostly the
-# stages whose new wire ran long. On the layout of 8a36af5 the second
+# stages whose new wire ran long. A port's net over the margins first gets
+# a buffer beside its port, so that its wire is repeated like any other.
+# On the layout of 8a36af5 the second
 # round's result missed sign-off only on input port nets and one path from
 # an input port, which the recovery step below repairs, and held hold at
 # FF by +3.9 ps (run top_feeder_eco2). A third round there stopped the
@@ -234,10 +236,10 @@ $(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round))))
 # it, in both modes at every corner, keeps 10 ps after its delay. The
 # second round's hold repair timed its new buffers without wire, and two of
 # them cost the weight port's valid input 43 ps against a 10 ps miss (run
-# top_make_recover). An input port's net over 290 ps gets a buffer beside
-# its port, since the rounds leave port nets alone. An endpoint behind a
-# tile output under 10 ps of hold in flat timing at FF gets a buffer beside
-# its pin, since the tile's Liberty model gives each output its late delay.
+# top_make_recover). An input port's net still over 290 ps gets a buffer
+# beside its port. An endpoint behind a tile output under 10 ps of hold in
+# flat timing at FF gets a buffer beside its pin, since the tile's Liberty
+# model gives each output its late delay.
 # A logic cell on a path still under 10 ps of setup goes to SLVT where the
 # hold slack of every endpoint behind it allows.
 # The timing tables come from a sign-off extraction of the last round
