@@ -428,11 +428,13 @@ DFFHQx4, which has no scan twin. Each tile's four chains are balanced to
 within one flop, and the top balances its four ``core_clk`` chains the
 same way.
 
-Every scan input port drives a BUFx2 beside its pin and nothing else, as
-the functional inputs do. The top's own chains get theirs when they are
-stitched. The tiles' chains are wired in the RTL from the west edge to
-tiles up to 190 um away, and get theirs after global placement, ahead of
-the repeaters on the wire, so that the long wire has a cell as its driver.
+Every scan input port drives a buffer beside its pin. The top's own chains
+get a BUFx2 when they are stitched. The tiles' chains are wired in the RTL
+from the west edge to tiles up to 190 um away, and get a BUFx2 after global
+placement, ahead of the repeaters on the wire, so that the long wire has a
+cell as its driver. The long-net step of placement then sizes a port buffer
+whose net spans more than 60 um up to BUFx6f, and hold repair can insert
+its own buffers between a port and its port buffer.
 
 6 Weight memory and swap
 ========================

@@ -24,82 +24,37 @@ own cells coloured by unit.
 
 ## Status
 
-The RTL was repaired at 3d5ecf1, with follow-ups that change no function
-(131eaf6, 855c995, 4b434ac). A new selection applies from the next symbol
-in every subband layout, every close updates the history, the subband value
-enters the history as S >> 3 exactly with E' limited to 2^32 - 1, and
-`core_rst_n` gates `smp_tready`, `wt_ready` and `bm_tvalid` at the ports.
-A subcarrier waits, where it must, before its beat 0 is accepted and never
-after. 06cbea2 repairs two more faults of the feeder: closes keep 64 cycles
-between the reloads of the tiles' held sums, whatever pauses the input
-makes inside a closing subcarrier, and the first start of symbol after a
-reset that ends on beat 0 no longer lets the next beat 0 in at once
-(Vieste-BF interface datasheet, sections 5.2 and 7.2). The testbench, now
-of twelve runs, tests each repair, every run passes, and each new test was
-seen to fail on the RTL before its repair (runs/README.rst, sections 2.31
-and 2.33). f4fe244 moves one assignment below the declaration it reads, for
-Icarus, without a change of function. The hand-off writes each level's
-constraints from a timing run of each mode, and they read alone in OpenSTA
-(`make handoff-vbf_tile` on run tile_repair, `make handoff-vieste_bf` on
-run top_feeder_signoff).
+The RTL's function has been unchanged since 06cbea2, and the testbench of
+twelve runs passes on it (runs/README.rst, sections 2.31 and 2.33).
 
-**The top is not signed off by `make signoff`.** The tile gives SIGNOFF
-PASS on its layout, and the top gave SIGNOFF PASS on a layout built stage
-by stage (below). `make signoff` from a clean checkout of eaed793 failed
-the top's electrical check: `wire3022/A`, the first repeater of
-`scan_in[13]`, read 0.389 ns of slew at SS, 0.3861 at TT and 0.387 at FF
-against 0.32, and three more electrical items failed. The tile chains'
-scan inputs had no buffer at their ports, so the port drove up to 183 um
-of wire to its first repeater, on a net that the ECO rounds leave alone.
-Since 37633e5 the top's placement gives each of them a buffer beside its
-pin (runs/README.rst, section 2.35). The top with that change routes clean,
-and on sign-off's extraction of its routed base, before the ECO, the
-scan input paths read 127.3 ps at most and `wire3022/A` 29 ps. That base
-has 23 other pins over 0.32 ns, all on nets that the ECO rounds repair.
-Its ECO rounds, recovery step and full sign-off have not run yet. The tile's layout (run tile_repair, 855c995) stands,
-because its RTL has not changed since. Its sign-off with
-`--record` at ee39dde, after the feeder's change, gave SIGNOFF PASS on 26
-checks (run tile_feeder_record): setup +94.9 ps at SS, hold +9.9 ps at FF,
-IR drop 0.125%, 6.35 mW.
+The tile is signed off. Its layout (run tile_repair, 855c995) gave SIGNOFF
+PASS on 26 checks with `--record` at ee39dde (run tile_feeder_record):
+setup +94.9 ps at SS, hold +9.9 ps at FF, IR drop 0.125%, 6.35 mW.
 
-The top was laid out again from synthesis on the RTL of 06cbea2 with the
-flow of 8a36af5, whose clock tree step puts repeaters at the bay edges of
-the trunk, balances the bays on both corners and keeps the SRAM clock
-buffers off the delay chains. It places with a fanout of 16 at most, routes
-with no overflow and no violation, and read setup -30.1 ps at SS and hold
--16.5 ps at FF before its ECO. Two ECO rounds and the recovery step of
-`make top-eco` followed. The recovery step, with the flat timing script of
-7b46592, buffered four `scan_in` port nets and swapped 24 cells of nine
-paths under 10 ps to SLVT (runs/README.rst, section 2.34). `signoff run
---record` on its result at 7b46592 (run top_feeder_signoff) gave SIGNOFF
-PASS on 29 checks: setup +8.7 ps at SS, hold +3.6 ps at FF, port skew 27.4
-ps, IR drop 2.26% against the top's 2.5%, 106.1 mW. Flat timing of both
-levels (+11.5 ps at SS, +3.6 ps at FF) and the scan shift simulation pass
-on that layout, and the targets script meets every target there but the
-top's utilization at the floorplan.
+**The top is not signed off by `make signoff`.** `make signoff
+NUM_CORES=14` at 22c8734 (run top_portmend) took the tile and the top's
+routed base from stages whose inputs are identical to those built at
+37633e5 (run top_portbuf_route), so only the top's ECO and the later steps
+run. When this status was written it had finished ECO round 1, and round
+2, the recovery step, the views, sign-off of both levels, the targets
+script, the scan shift simulation and flat timing had not run. Round 1
+gave a buffer beside `scan_out[25]`, whose port read 324 ps on the routed
+base and reads 12 ps after it. Sign-off's electrical check on round 1's
+layout found 3 pins over 0.32 ns at SS (worst `_13031_/A2`, 0.3465 ns),
+all on nets without a port, which round 2 repairs (runs/README.rst,
+section 2.36).
 
-That layout was not rebuilt by one `make signoff` from a clean checkout.
-Its rounds ran at 8a36af5, and the later changes to the files that make
-reads for them (f4fe244 in the feeder's RTL, with no change of function,
-and the legalization fallback of ee39dde, which the rounds did not reach)
-were held back with `make -o` on those stamps. Its placement predates the
-port buffers of 37633e5. The rounds' own sessions read the constraints
-before the extraction, so they judged port paths against a reference
-register chosen without wire (Vieste-BF specification, section 8.6). That
-order is kept, since changing it reruns the rounds, and the step after
-them reads as sign-off does. A run of `make signoff` from a clean checkout
-of the current flow, which would sign both levels off in one run, is
-still to be made.
-
-The figures of the layouts of `make signoff` at b90559e, which gave SIGNOFF
-PASS at both levels, describe the RTL before the repairs and are kept in
-runs/README.rst (sections 2.29 and 2.30). The targets table gives them only
-where no run of the repaired RTL has measured the figure yet, and says so.
+The last top layout with SIGNOFF PASS was built stage by stage with the
+flow of 8a36af5 and 7b46592 (run top_feeder_signoff): setup +8.7 ps at SS,
+hold +3.6 ps at FF, port skew 27.4 ps, IR drop 2.26% against the top's
+2.5%, 106.1 mW. Its placement predates the scan input port buffers of
+37633e5, and `make signoff` has not rebuilt it. The targets table, the
+picture and the hand-off still describe that layout, where no figure of
+run top_portmend is given.
 
 Open items stand in signoff/pending: the top's utilization at the
 floorplan (31.9% against 52 +- 3), the hold buffers of both levels' clock
-tree stages, and the tiles' clock pin slew against the views (21.2 to 65.2
-ps at SS on this layout, against 40 ps in the views).
+tree stages, and the tiles' clock pin slew against the views.
 
 ## Targets
 
