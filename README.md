@@ -78,7 +78,7 @@ results. Figures come from the runs named, at the commit named.
 | Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.9% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.4% placed, 51.4% after the ECO | targets.py on tile_repair, 855c995, and on top_feeder, 8a36af5, with the ECO result of top_feeder_signoff, 7b46592 |
 | SLVT share | at most 28% | tile 0.4% routed; top 7.7% after the ECO | targets.py on tile_repair, 855c995, and top_feeder_signoff, 7b46592 |
 | Top setup and hold | at least 0 | +8.7 ps SS, +3.6 ps FF after two ECO rounds and the recovery step; routed base -30.1 ps SS, -16.5 ps FF | signoff top_feeder_signoff, 7b46592; ECO round 1 of top_feeder, 8a36af5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded, on the layout built stage by stage; FAIL in `make signoff` from a clean checkout (electrical, slew 0.389 ns at SS on `wire3022/A`), not run since the port buffers | signoff top_feeder_signoff, 7b46592; make signoff at eaed793 (run top_clean) |
+| Top sign-off | SIGNOFF PASS | not signed off by `make signoff`: its run at 22c8734 had finished ECO round 1 of 2 when this was written, and electrical on that round's layout read 3 pins over 0.32 ns (0.3465 ns at SS); SIGNOFF PASS, 29 checks, on the earlier layout built stage by stage | make signoff at 22c8734 (run top_portmend); signoff top_feeder_signoff, 7b46592 |
 | Top IR drop, power | 2.5% per rail; none | 2.26% (VSS) and 106.1 mW at TT | signoff top_feeder_signoff, 7b46592 |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +11.5 ps SS, hold +3.6 ps FF, 0 pins over the slew limit | make flat-sta on top_feeder_signoff, 7b46592 |
 | Scan shift simulation | every chain shifts | tile 4 chains of 561; top 37 chains with the tile's netlist in every tile, no mismatch | make scan-sim on tile_repair (855c995) and on top_feeder_signoff, 7b46592 |
@@ -91,8 +91,8 @@ runs the sign-off command's lock, design, bench, mutant and coverage checks on
 both levels, the tile's flow through global placement, the tile's floorplan
 and scan check, the early constraint checks of both levels, the top's
 floorplan on the estimated tile views with its check, the four-state
-simulation and the fanout target on the synthesized netlists. It took 30 min 44 s
-on 3 threads at 37633e5, at low priority beside the top's flow on 12.
+simulation and the fanout target on the synthesized netlists. It took 38 min 53 s
+on 2 threads at fca71a2, at low priority beside the top's flow on 14.
 
 Other targets are these.
 
