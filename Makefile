@@ -424,34 +424,55 @@ SIGNOFF_FLAGS ?=
 # runs none of it. A recipe line that names it directly runs even under -n.
 SIGNOFF_MAKE  = $(MAKE) --no-print-directory
 
+# Thread shares of the steps that run side by side. The tile's sign-off runs
+# beside the top's flow on one job, and the top's sign-off beside the checks.
+SIGNOFF_TILE_JOBS  ?= 1
+SIGNOFF_CHECK_JOBS ?= 2
+SIGNOFF_TOP_JOBS   ?= $(shell echo $$(( $(NUM_CORES) > $(SIGNOFF_CHECK_JOBS) ? $(NUM_CORES) - $(SIGNOFF_CHECK_JOBS) : 1 )))
+SIGNOFF_STEPS      := tile tile-snapshot top vbf_tile vieste_bf targets scan-sim xcheck flat-sta
+
+# Each step leaves its verdict in a file, since steps run in subshells
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
-	summary=(); \
-	record() { summary+=("$$(printf '%-14s %s' "$$1" "$$2")"); if [[ $$2 != pass ]]; then status=1; fi; }; \
-	step() { local name=$$1; shift; if "$$@"; then record $$name pass; else record $$name FAIL; return 1; fi; }; \
-	level() { local name=$$1; shift; \
-	  signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name "$$@" 2>&1 | tee $(SIGNOFF_OUT)/$$name.log || :; \
-	  if grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$name.log; then record $$name pass; \
-	  else record $$name "$$(grep '^SIGNOFF' $(SIGNOFF_OUT)/$$name.log | tail -n 1)"; fi; }; \
+	@rm -f $(foreach name,$(SIGNOFF_STEPS),$(SIGNOFF_OUT)/$(name).verdict)
+	@verdict() { echo "$$2" > $(SIGNOFF_OUT)/$$1.verdict; }; \
+	step() { local name=$$1; shift; if "$$@"; then verdict $$name pass; else verdict $$name FAIL; return 1; fi; }; \
+	level() { local name=$$1 jobs=$$2; shift 2; \
+	  signoff run -j $$jobs $(SIGNOFF_FLAGS) signoff/$$name.toml --out $(SIGNOFF_OUT)/$$name "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1 || :; \
+	  if grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$name.log; then verdict $$name pass; \
+	  else verdict $$name "$$(grep '^SIGNOFF' $(SIGNOFF_OUT)/$$name.log | tail -n 1)"; fi; \
+	  echo "signoff $$name: $$(cat $(SIGNOFF_OUT)/$$name.verdict), log in $(SIGNOFF_OUT)/$$name.log"; }; \
 	\
 	if step tile $(SIGNOFF_MAKE) tile-final tile-views; then \
+	  level vbf_tile $(SIGNOFF_TILE_JOBS) & \
+	  tile_level=$$!; \
 	  if step tile-snapshot $(SIGNOFF_MAKE) top-tile-snapshot; then \
 	    step top $(SIGNOFF_MAKE) top-final top-eco top-views || :; \
 	  fi; \
+	  wait $$tile_level; \
 	else \
-	  record top "not built, the tile failed"; \
+	  verdict top "not built, the tile failed"; \
+	  level vbf_tile $(NUM_CORES); \
 	fi; \
 	\
-	level vbf_tile; \
-	level vieste_bf -D layout=$(TOP_HANDOFF_VARIANT); \
-	\
-	step targets env TOP_ROUTE_VARIANT=$(TOP_HANDOFF_VARIANT) python3 scripts/targets.py latency synth floorplan place route || :; \
-	step scan-sim $(SIGNOFF_MAKE) scan-sim CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) || :; \
-	step xcheck $(SIGNOFF_MAKE) xcheck || :; \
-	step flat-sta $(SIGNOFF_MAKE) flat-sta CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) || :; \
+	level vieste_bf $(SIGNOFF_TOP_JOBS) -D layout=$(TOP_HANDOFF_VARIANT) & \
+	{ step targets env TOP_ROUTE_VARIANT=$(TOP_HANDOFF_VARIANT) python3 scripts/targets.py latency synth floorplan place route || :; \
+	  step scan-sim $(SIGNOFF_MAKE) scan-sim CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) CHECK_THREADS=$(SIGNOFF_CHECK_JOBS) || :; \
+	  step xcheck $(SIGNOFF_MAKE) xcheck || :; \
+	  step flat-sta $(SIGNOFF_MAKE) flat-sta CHECK_TOP_RESULTS=$(TOP_HANDOFF_RESULTS) CHECK_THREADS=$(SIGNOFF_CHECK_JOBS) || :; } & \
+	wait; \
 	\
 	echo; \
-	printf '%s\n' "$${summary[@]}"; \
+	status=0; \
+	for name in $(SIGNOFF_STEPS); do \
+	  file=$(SIGNOFF_OUT)/$$name.verdict; \
+	  if [ -f $$file ]; then \
+	    printf '%-14s %s\n' $$name "$$(cat $$file)"; \
+	    [[ $$(cat $$file) == pass ]] || status=1; \
+	  elif [[ $$name != tile-snapshot && $$name != top || $$status == 0 ]]; then \
+	    printf '%-14s %s\n' $$name "FAIL, no verdict"; \
+	    status=1; \
+	  fi; \
+	done; \
 	exit $$status
