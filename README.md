@@ -27,30 +27,32 @@ own cells coloured by unit.
 The RTL's function has been unchanged since 06cbea2, and the testbench of
 twelve runs passes on it (runs/README.rst, sections 2.31 and 2.33).
 
-The tile is signed off. Its layout (run tile_repair, 855c995) gave SIGNOFF
-PASS on 26 checks with `--record` at ee39dde (run tile_feeder_record):
-setup +94.9 ps at SS, hold +9.9 ps at FF, IR drop 0.125%, 6.35 mW.
+The tile is signed off by `make signoff`. `make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record` at a76aebe (run clean_signoff), from an empty build
+folder, found the tile built just before it by `make tile-final tile-views`
+from the same stage inputs, and gave SIGNOFF PASS on 26 checks, with the
+figures that runs/signoff.csv holds: setup +94.9 ps at SS, hold +9.9 ps at
+FF, IR drop 0.125%, 6.35 mW.
 
-**The top is not signed off by `make signoff`.** `make signoff
-NUM_CORES=14` at 22c8734 (run top_portmend) took the tile and the top's
-routed base from stages whose inputs are identical to those built at
-37633e5 (run top_portbuf_route), so only the top's ECO and the later steps
-run. When this status was written it had finished ECO round 1, and round
-2, the recovery step, the views, sign-off of both levels, the targets
-script, the scan shift simulation and flat timing had not run. Round 1
-gave a buffer beside `scan_out[25]`, whose port read 324 ps on the routed
-base and reads 12 ps after it. Sign-off's electrical check on round 1's
-layout found 3 pins over 0.32 ns at SS (worst `_13031_/A2`, 0.3465 ns),
-all on nets without a port, which round 2 repairs (runs/README.rst,
-section 2.36).
+**The top is not signed off.** Run clean_signoff did not finish. It built
+the top through its routed base, whose detailed routing ended clean, and
+started the ECO rounds, but the rounds, the recovery step, the views, the
+top's sign-off, the targets script, the scan shift simulation, the
+four-state simulation and flat timing did not complete in it. By the times
+of earlier runs, the whole run takes about ten hours, longer than the
+machine stays up (runs/README.rst, section 2.37). The last routed top of
+`make signoff` that was read is round 1 of run top_portmend (22c8734, same
+stage inputs), whose electrical check found 3 pins over 0.32 ns at SS
+(worst `_13031_/A2`, 0.3465 ns), all on nets without a port, which round 2
+repairs.
 
 The last top layout with SIGNOFF PASS was built stage by stage with the
 flow of 8a36af5 and 7b46592 (run top_feeder_signoff): setup +8.7 ps at SS,
 hold +3.6 ps at FF, port skew 27.4 ps, IR drop 2.26% against the top's
 2.5%, 106.1 mW. Its placement predates the scan input port buffers of
 37633e5, and `make signoff` has not rebuilt it. The targets table, the
-picture and the hand-off still describe that layout, where no figure of
-run top_portmend is given.
+picture and the hand-off describe that layout wherever a row names no
+other run.
 
 Open items stand in signoff/pending: the top's utilization at the
 floorplan (31.9% against 52 +- 3), the hold buffers of both levels' clock
@@ -69,16 +71,16 @@ results. Figures come from the runs named, at the commit named.
 | Coverage | 90% lines and branches | top 99.9% lines, 99.6% branches; tile 100% and 100% | signoff coverage in run top_feeder_signoff, 7b46592; tile in make ci, c436f75 |
 | Mutants | 26 of 30, 14 of 20 | top 30 of 30, 20 of 20; tile 30 of 30, 20 of 20 | signoff mutants in run top_feeder_signoff, 7b46592; tile in make ci, c436f75 |
 | Tile cells | estimate 27,000 | 19,822 synthesized logic cells, 23,636 placed | signoff tile_repair, 855c995 |
-| Tile setup and hold, routed | at least 0 | +94.9 ps SS, +9.9 ps FF | signoff tile_repair, 855c995 |
-| Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.125%; 6.35 mW at TT | signoff tile_repair, 855c995 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, figures recorded | signoff tile_feeder_record (layout of tile_repair), ee39dde |
+| Tile setup and hold, routed | at least 0 | +94.9 ps SS, +9.9 ps FF | make signoff at a76aebe (run clean_signoff) |
+| Tile DRC, IR drop, power | 0; 0.5%; none | 0; 0.125%; 6.35 mW at TT | make signoff at a76aebe (run clean_signoff) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, figures recorded and unchanged | make signoff at a76aebe (run clean_signoff) |
 | Stage balance, tile | 650 to 950 ps per stage | placed MUL 726, ACC 714, RND 710, SQR 697, NRG 746 ps; routed 738, 721, 709, 693, 753 ps | targets.py on tile_repair, 855c995 |
 | Fanout, synthesized | at most 16 sinks | tile 15; top 15 | targets.py on the synthesis of 8a36af5 |
 | Fanout, placed | at most 16 sinks | tile 16; top 16 | targets.py on tile_repair, 855c995, and on the placed top of top_feeder, 8a36af5 |
 | Utilization at the floorplan | tile 60% +- 3, top 52% +- 3 | tile 59.9%; top 31.9% (missed, see signoff/pending); reported: tile 62.7% placed, 68.4% routed, top 42.4% placed, 51.4% after the ECO | targets.py on tile_repair, 855c995, and on top_feeder, 8a36af5, with the ECO result of top_feeder_signoff, 7b46592 |
 | SLVT share | at most 28% | tile 0.4% routed; top 7.7% after the ECO | targets.py on tile_repair, 855c995, and top_feeder_signoff, 7b46592 |
 | Top setup and hold | at least 0 | +8.7 ps SS, +3.6 ps FF after two ECO rounds and the recovery step; routed base -30.1 ps SS, -16.5 ps FF | signoff top_feeder_signoff, 7b46592; ECO round 1 of top_feeder, 8a36af5 |
-| Top sign-off | SIGNOFF PASS | not signed off by `make signoff`: its run at 22c8734 had finished ECO round 1 of 2 when this was written, and electrical on that round's layout read 3 pins over 0.32 ns (0.3465 ns at SS); SIGNOFF PASS, 29 checks, on the earlier layout built stage by stage | make signoff at 22c8734 (run top_portmend); signoff top_feeder_signoff, 7b46592 |
+| Top sign-off | SIGNOFF PASS | not signed off: make signoff did not finish, and the top's sign-off did not run in it; electrical on ECO round 1's layout read 3 pins over 0.32 ns (0.3465 ns at SS); SIGNOFF PASS, 29 checks, on the earlier layout built stage by stage | make signoff at a76aebe (run clean_signoff); electrical on round 1 of make signoff at 22c8734 (run top_portmend); signoff top_feeder_signoff, 7b46592 |
 | Top IR drop, power | 2.5% per rail; none | 2.26% (VSS) and 106.1 mW at TT | signoff top_feeder_signoff, 7b46592 |
 | Flat timing, both levels | slack at least 0; slew 320 ps | setup +11.5 ps SS, hold +3.6 ps FF, 0 pins over the slew limit | make flat-sta on top_feeder_signoff, 7b46592 |
 | Scan shift simulation | every chain shifts | tile 4 chains of 561; top 37 chains with the tile's netlist in every tile, no mismatch | make scan-sim on tile_repair (855c995) and on top_feeder_signoff, 7b46592 |
@@ -91,8 +93,8 @@ runs the sign-off command's lock, design, bench, mutant and coverage checks on
 both levels, the tile's flow through global placement, the tile's floorplan
 and scan check, the early constraint checks of both levels, the top's
 floorplan on the estimated tile views with its check, the four-state
-simulation and the fanout target on the synthesized netlists. It took 38 min 53 s
-on 2 threads at fca71a2, at low priority beside the top's flow on 14.
+simulation and the fanout target on the synthesized netlists. It took 38 min 36 s
+on 2 threads at a76aebe, at low priority beside the tile's flow on 14.
 
 Other targets are these.
 
@@ -114,7 +116,7 @@ Other targets are these.
 | `make top-views` | Writes the routed top's LEF and Liberty at SS, TT and FF |
 | `make top-check` | Builds the top's floorplan (estimated tile views by default) and checks its settings |
 | `make handoff` | Collects GDS, LEF, Liberty, netlist and SPEF of both levels, and writes their SDC from a timing run of each mode that must read back alone |
-| `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each and the own checks; `SIGNOFF_FLAGS=--record` records the levels' figures after a change that moves them |
+| `make signoff` | Rebuilds both levels with their ECOs, runs `signoff run` on each (the tile's beside the top's flow) and the own checks beside the top's; `SIGNOFF_FLAGS=--record` records the levels' figures after a change that moves them |
 
 The reference model `model/vbf_model.py` is a bit-exact transaction model of
 the block. `python3 model/gen_cases.py` writes the twelve bench cases into
