@@ -36,7 +36,8 @@ FF, IR drop 0.125%, 6.35 mW.
 
 **The top is not signed off.** Run clean_signoff did not finish. It built
 the top through its routed base, whose detailed routing ended clean, and
-started the ECO rounds, but the rounds, the recovery step, the views, the
+finished ECO round 1 (setup +2.2 ps at SS, hold +0.9 ps at FF by the
+round's own reading), but round 2, the recovery step, the views, the
 top's sign-off, the targets script, the scan shift simulation, the
 four-state simulation and flat timing did not complete in it. By the times
 of earlier runs, the whole run takes about ten hours, longer than the
